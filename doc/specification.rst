@@ -1,0 +1,590 @@
+Ladysmith-LIN specification
+===========================
+
+Ladysmith-LIN is the linearizer of one band slice of a frequency-interleaved
+oscilloscope. The band digitizer delivers two 16-bit samples per 1.2 GHz cycle
+(2.4 GS/s). The block subtracts square, cube and cross-band product terms, each
+filtered by two taps, from every sample, and it measures those taps itself from
+a captured multi-tone burst. The raw stream of the band below enters on the west
+edge and the block forwards its own raw stream on the east edge, so sixteen
+instances in four abutted rows form the cross-band chain.
+
+The block is hardened once, flat, as the macro ``ladysmith_lin``. Every instance
+uses the same GDS, LEF, netlist and Liberty views, and every latency below is
+fixed in the RTL, so it is the same in every instance.
+
+Ports and registers are specified in the interface description
+(``interface.rst``). This document specifies the function, the arithmetic, the
+clocks and resets, and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Content
+   * - ``stream_io``
+     - ``u_stream``
+     - south, west and east edge registers, chain middle register, travel
+       register, own-sample delay line, output-valid pipeline
+   * - ``capture``
+     - ``u_capture``
+     - word assembly, write sequencing, four ``sram_capture`` wrappers
+   * - ``quadrature_accumulator``
+     - ``gen_accumulator[i].u_accumulator``
+     - phase accumulator, quarter-wave table, two 16x12 multipliers behind the
+       shared operand select, two 40-bit accumulators
+   * - ``solver``
+     - ``u_solver``
+     - phasor normalization, complex division, reciprocal, two-tap fit,
+       sequencer for the solve
+   * - ``kernel_bank``
+     - ``u_kernel_bank``
+     - two ``sram_kernel`` wrappers, arbiter, shadow and active tap registers
+   * - ``corrector``
+     - ``u_corrector``
+     - two sample lanes, each with square, cube and cross multipliers and six
+       tap multipliers
+   * - ``apb_control``
+     - ``u_apb_control``
+     - APB registers, handshakes to the core, calibration sequencer
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``sram_capture``,
+       ``sram_kernel``, ``multiplier``
+     -
+     - kit cells, macros and the pipelined multiplier behind project modules
+
+``NUM_ACCUMULATORS`` sets the number of quadrature accumulators. It is 4, and
+the calibration time allows no fewer (see `Calibration time`_). The range 2 to 6
+is accepted by the RTL.
+
+Number formats and rounding
+---------------------------
+
+Samples are 16-bit two's complement fractions (Q1.15, value ``s / 2^15``).
+Distortion terms are 12-bit fractions (Q1.11) and taps are 16-bit fractions
+(Q1.15). Sine and cosine values are 12-bit integers scaled by 2048.
+
+Every product that is shortened uses one rounding rule, to nearest with ties
+away from zero, followed by saturation. For an integer ``p`` and a shift
+``s >= 1``::
+
+   RND(p, s) = floor((p + 2^(s-1)) / 2^s)        for p >= 0
+   RND(p, s) = -floor((-p + 2^(s-1)) / 2^s)      for p < 0
+   RND(p, 0) = p
+
+which the hardware forms as ``(p + 2^(s-1) - (p < 0)) >>> s``.
+``SATn(v)`` clamps ``v`` to the ``n``-bit two's complement range
+``[-2^(n-1), 2^(n-1) - 1]``. ``CLAMP(v, lo, hi)`` clamps to a given range.
+
+Stream and chain
+----------------
+
+The south register captures ``south_data`` and ``south_burst`` every cycle. It
+is stage 1 of every count below. Bits 15:0 of every 32-bit stream port carry the
+earlier sample (index ``2k``) and bits 31:16 the later one (``2k+1``).
+
+The own raw stream is forwarded through the chain middle register (stage 2) and
+the east register (stage 3) to ``east_data``. The chain latency is therefore
+exactly 3 stages: a word captured at clock edge ``t`` is driven on ``east_data``
+after edge ``t + 2``.
+
+The neighbor's word ``k`` left its own east register at its stage 3 and is
+captured by this instance's west register at stage 4 of this instance's word
+``k``, because all instances capture word ``k`` on ``south_data`` at the same
+edge. The travel register (stage 5) carries the neighbor word across the die to
+the corrector.
+
+Own samples pass through one delay line with taps at stage 3 (cube), stage 4
+(capture, beside the west register), stage 5 (cross product, beside the travel
+register) and stage 10 (subtraction). ``south_burst`` travels with the own
+samples down to stage 4.
+
+A latency of ``L`` stages means that a word captured at edge ``t`` is driven on
+the output after edge ``t + L - 1``.
+
+Output valid pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+A valid bit travels with every word. It is cleared by the core reset and set by
+every word captured after the reset ends. ``east_data`` and ``north_data`` are
+zero while the valid bit of their stage is clear, so both ports read zero during
+a core reset and until the first word captured after it arrives (2 and 11 cycles
+after the reset ends).
+
+Corrector
+---------
+
+Both lanes run every cycle with no gaps, so correction takes two samples per
+cycle. Lane 0 corrects the earlier sample of a word and lane 1 the later one.
+For sample ``n`` with own value ``u[n]`` and neighbor value ``v[n]`` (the
+neighbor's sample of the same index) the terms are::
+
+   sq[n] = SAT12(RND(u[n] * u[n], 19))
+   cu[n] = SAT12(RND(sq[n] * u[n], 15))
+   cx[n] = SAT12(RND(u[n] * v[n], 19))
+
+Each term is filtered by two taps. With the active taps ``h0`` to ``h5`` (square
+``h0, h1``, cube ``h2, h3``, cross ``h4, h5``) the six products and the output
+are::
+
+   p0 = SAT16(RND(h0 * sq[n],   11))    p1 = SAT16(RND(h1 * sq[n-1], 11))
+   p2 = SAT16(RND(h2 * cu[n],   11))    p3 = SAT16(RND(h3 * cu[n-1], 11))
+   p4 = SAT16(RND(h4 * cx[n],   11))    p5 = SAT16(RND(h5 * cx[n-1], 11))
+   y[n] = SAT16(u[n] - (p0 + p1 + p2 + p3 + p4 + p5))
+
+The sum of the six products is exact (19 bits). The earlier sample of a word
+takes its ``n-1`` terms from the later sample of the previous word. For the
+first valid word after a core reset those previous terms are zero.
+
+All twelve products of one word use the same active taps. A new kernel replaces
+all six taps between two cycles, so every sample is corrected by exactly one of
+the two kernels and no output is skipped or repeated.
+
+Pipeline
+~~~~~~~~
+
+Every stage holds at most one partial-product reduction of a multiplier or one
+carry-propagate addition with its rounding. A multiplier therefore takes two
+stages: the partial products are reduced to a sum and a carry vector, which are
+registered, and the next stage adds them, rounds and saturates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Own path
+     - Neighbor path
+   * - 1
+     - south register
+     -
+   * - 2, 3
+     - square: reduction, rounding
+     -
+   * - 4, 5
+     - cube (rounded square times the stage 3 sample): reduction, rounding
+     - west register (4), travel register (5)
+   * - 6, 7
+     - cross product of the stage 5 sample and the travel register: reduction,
+       rounding
+     -
+   * - 8, 9
+     - six tap products per lane: reduction, rounding and saturation
+     -
+   * - 10
+     - sum of the six products
+     -
+   * - 11
+     - subtraction from the stage 10 sample, saturation
+     -
+   * - 12
+     - north register
+     -
+
+The square is delayed from stage 3 and the cube from stage 5 to meet the cross
+product at stage 7. The correction latency is exactly 12 stages, the limit, so
+no stage can be added later.
+
+Capture
+-------
+
+A capture word holds, from bit 0 up, own sample ``2k``, own sample ``2k+1``,
+neighbor sample ``2k`` and neighbor sample ``2k+1``. Own samples are taken from
+the stage 4 tap and neighbor samples from the west register, so both halves of a
+word belong to the same sample indices.
+
+Capture starts at the first word whose burst flag (stage 4) is set while the
+calibration is armed, and writes 1,024 consecutive words, one per cycle, 2,048
+samples of each stream. Word ``w`` (0 to 1023) is written to capture memory
+``w[9:8]`` at address ``w[7:0]``. If the burst flag of any of these words is
+clear, the burst was short: the calibration ends with the SHORT_BURST error and
+writes no kernel entry. Burst words after the 1,024th are ignored.
+
+The capture memories are written only during capture and read only by the
+passes, or over APB while the engine is idle.
+
+Quadrature accumulators
+-----------------------
+
+The phasor table holds 12 entries (``PHASOR_0`` to ``PHASOR_11``). Each names a
+frequency word ``f`` (8 bits), a stream (own or neighbor), a role (fundamental
+or distortion), a term (square, cube, cross) and up to three fundamental
+indices ``a``, ``b`` and ``c``. The field layout is in the interface
+description.
+
+A pass demodulates ``NUM_ACCUMULATORS`` entries at once. Pass ``p`` gives entry
+``p * NUM_ACCUMULATORS + i`` to accumulator ``i``, and entries beyond 11 are not
+used. With four accumulators a calibration takes three passes.
+
+During a pass the capture memories are read in word order, one word every two
+cycles, and each word is broadcast to every accumulator. Each accumulator takes
+one sample of its entry's stream per cycle, in sample order. For sample index
+``n`` (0 to 2047) and stream value ``s[n]`` the accumulator forms::
+
+   phase[n] = (f * n) mod 256
+   I = sum over n of s[n] * COS(phase[n])
+   Q = - sum over n of s[n] * SIN(phase[n])
+
+Both sums start from zero at the start of each pass and are exact. The largest
+magnitude is ``2048 * 2^15 * 2048 = 2^37``, so 40-bit accumulators never
+overflow. The products are exact 28-bit values from the two 16x12 multipliers.
+
+Quarter-wave table
+~~~~~~~~~~~~~~~~~~
+
+The table holds 64 entries at integer phases,
+``T[i] = round(2048 * sin(2 * pi * i / 256))`` for ``i`` = 0 to 63, so
+``T[0]`` is exactly 0 and the table has no half-step offset. The peak is formed
+outside the table as 2047 (``2048`` does not fit 12 bits). With the quadrant
+``q = phase[7:6]`` and the index ``i = phase[5:0]``::
+
+   SIN(phase) = T[i]           q = 0
+              = 2047           q = 1, i = 0
+              = T[64 - i]      q = 1, i > 0
+              = -T[i]          q = 2
+              = -2047          q = 3, i = 0
+              = -T[64 - i]     q = 3, i > 0
+   COS(phase) = SIN((phase + 64) mod 256)
+
+``COS(0)`` is therefore exactly 2047 and ``SIN(0)`` exactly 0, so a measured
+phasor is not rotated. The table values are listed in ``model/linearizer.py``,
+which generates them from the formula.
+
+Scaling
+~~~~~~~
+
+A tone ``A cos(omega n + theta)`` (``A`` as a fraction of full scale) at an
+integer number of cycles in 2,048 samples gives the phasor
+``I + jQ = A * 2^36 * e^(j theta)``, since ``2048 / 2 * 2^15 * 2048 = 2^36``. A
+term of order ``k`` (2 for square and cross, 3 for cube) filtered by
+``H(omega) = h0 + h1 e^(-j omega)`` then gives the distortion phasor
+``D = H * P1 * P2 (* P3) / 2^(37 (k - 1))``, where ``P1`` to ``P3`` are the
+phasors of the fundamentals whose product forms the distortion frequency. The
+solver inverts this relation. Intermodulation entries whose frequency is formed
+by two different tones of the same term carry a factor 2 (square) or 3 (cube)
+and are not supported; harmonic and cross-band sum entries are.
+
+Solver
+------
+
+The solver works on block floating-point values. It borrows the accumulators'
+multipliers through the shared operand select: a complex product uses the four
+multipliers of accumulators 0 and 1, a real product two of them. Every
+multiplier takes a 16-bit operand ``A`` and a 12-bit operand ``B``.
+
+Floating-point values
+~~~~~~~~~~~~~~~~~~~~~
+
+A value is ``z = (x, y, e)`` with 16-bit mantissas ``x`` and ``y`` and an
+exponent ``e``, and stands for ``(x + j y) * 2^e``. A real value has ``y = 0``.
+Exponents are carried as 12-bit two's complement. Zero is
+``(0, 0, -2048)``. Every other value the solver forms is normalized, with
+``max(|x|, |y|)`` between ``2^14`` and ``2^15``, and its exponent stays within
+-600 and 600, so the exponent arithmetic never wraps.
+
+``NORM(a, b, e0)`` normalizes two integers ``a`` and ``b`` of any width. With
+``L = max(bitlen(|a|), bitlen(|b|))``, where ``bitlen(v)`` is the number of
+binary digits of ``v >= 0`` (``bitlen(0) = 0``), and ``s = L - 15``:
+
+* ``a = b = 0``: the result is zero, ``(0, 0, -2048)``.
+* ``s <= 0``: ``(a * 2^(-s), b * 2^(-s), e0 + s)``, exactly.
+* ``s > 0``: ``(SAT16(RND(a, s)), SAT16(RND(b, s)), e0 + s)``.
+
+The 12-bit operand of a multiplier is ``B12(x) = SAT12(RND(x, 4))``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Result
+   * - ``CMUL(a, b)``
+     - ``NORM(a.x*B12(b.x) - a.y*B12(b.y), a.x*B12(b.y) + a.y*B12(b.x), a.e + b.e + 4)``
+   * - ``CMULC(a, b)``, ``a`` times the conjugate of ``b``
+     - ``NORM(a.x*B12(b.x) + a.y*B12(b.y), a.y*B12(b.x) - a.x*B12(b.y), a.e + b.e + 4)``
+   * - ``MAG2(a)``
+     - ``NORM(a.x*B12(a.x) + a.y*B12(a.y), 0, 2*a.e + 4)``
+   * - ``SCALE(a, r, n)``, ``r`` real
+     - ``NORM(a.x*B12(r.x), a.y*B12(r.x), a.e + r.e + 4 + n)``
+   * - ``REAL(a)``
+     - ``NORM(a.x, 0, a.e)``
+   * - ``ROT(a, f)``, real part of ``a * e^(j 2 pi f / 256)``
+     - ``NORM(a.x*COS(f) - a.y*SIN(f), 0, a.e - 11)``
+   * - ``FADD(a, b)``, ``FSUB(a, b)``, real
+     - see below
+   * - ``RECIP(d)``, real ``d > 0``
+     - see below
+
+``FADD(a, b)`` aligns both operands to ``e = max(a.e, b.e)``. With
+``X = RND(a.x * 2^15, e - a.e)`` and ``Y = RND(b.x * 2^15, e - b.e)`` the
+result is ``NORM(X + Y, 0, e - 15)``. ``FSUB`` is the same with ``X - Y``. A
+zero operand has the lowest exponent, so it rounds to 0 and the other operand
+passes unchanged. A shift of 32 or more gives 0 and may be clamped there.
+
+``RECIP(d)`` returns an approximation of ``1 / d`` for a normalized positive
+``d``. The seed is taken from 16 entries indexed by ``i = d.x[13:10]``::
+
+   SEED[i] = round(2^20 / (33 + 2 i))      (31775, 29959, ... 16644)
+
+and two Newton steps follow, each::
+
+   t = d.x * B12(r)                         (28 bits, positive)
+   u = SAT12(RND(2^26 - t, 15))
+   r = CLAMP(RND(r * u, 10), 0, 32767)
+
+``r`` carries 14 fraction bits and approximates ``2^15 / d.x``. The result is
+``NORM(r, 0, -(29 + d.e))``. The fixed iteration count gives about 11 bits,
+which the 12-bit operand limits anyway.
+
+Conversions to fixed point::
+
+   TAPFIX(h)  = SAT16(h.x * 2^(h.e + 15))     rounded by RND where h.e + 15 < 0
+   RESFIX(r)  = CLAMP(r.x * 2^(r.e + 30), 0, 32767), rounded the same way
+
+For a zero value both give 0.
+
+Solve program
+~~~~~~~~~~~~~
+
+After each pass the solver stores ``P[entry] = NORM(I, Q, 0)`` for every entry
+of that pass. A fundamental is *missing* when its exponent is below 14, which
+means ``max(|I|, |Q|) < 2^28``, a tone below about -45 dBFS. After the last pass
+the solver runs this program, in this order, with sums in ascending entry order
+(floating-point addition is not associative, so the order is part of the
+result)::
+
+   for each term t in square, cube, cross:
+       S0[t] = S1[t] = Q2[t] = zero;  m[t] = 0;  C[t] = 0;  flag[t] = 0
+
+   for d = 0 .. 11 where role[d] is distortion and term[d] is not 3:
+       t = term[d];  k = 3 if t is cube else 2
+       refs = (a, b, c) if k = 3 else (a, b)        of entry d
+       if any ref > 11, or any ref is not a fundamental, or any ref is missing:
+           flag[t] = 1;  skip to the next d
+       Q = CMUL(P[ref0], P[ref1]);  if k = 3: Q = CMUL(Q, P[ref2])
+       Rc = RECIP(MAG2(Q))
+       R = SCALE(CMULC(P[d], Q), Rc, 37 * (k - 1))
+       S0[t] = FADD(S0[t], REAL(R))
+       S1[t] = FADD(S1[t], ROT(R, f[d]))
+       Q2[t] = FADD(Q2[t], MAG2(R))
+       m[t] = m[t] + 1;  C[t] = C[t] + COS(f[d])
+
+   total = zero
+   for each term t in square, cube, cross:
+       taps 2t and 2t+1 are 0 unless all of the following succeeds
+       if flag[t] = 1 or m[t] = 0: next t
+       mf = NORM(m[t], 0, 0);  cf = NORM(C[t], 0, -11)
+       det = FSUB(NORM(m[t] * m[t], 0, 0), MAG2(cf))
+       if det.x <= 0 or det.e <= -21:  flag[t] = 1;  next t
+       rd = RECIP(det)
+       h0 = SCALE(FSUB(SCALE(S0[t], mf, 0), SCALE(S1[t], cf, 0)), rd, 0)
+       h1 = SCALE(FSUB(SCALE(S1[t], mf, 0), SCALE(S0[t], cf, 0)), rd, 0)
+       tap[2t] = TAPFIX(h0);  tap[2t+1] = TAPFIX(h1)
+       res = FSUB(FSUB(Q2[t], SCALE(S0[t], h0, 0)), SCALE(S1[t], h1, 0))
+       total = FADD(total, res)
+
+   residual = RESFIX(total)
+
+The fit is the closed-form least-squares solution of
+``Re R = h0 + h1 cos(omega)`` and ``Im R = -h1 sin(omega)`` over the entries of
+one term, with ``omega = 2 pi f / 256``. Its normal matrix is
+``[[m, C'], [C', m]]`` with ``C' = C / 2048``, so ``det`` is ``m^2 - C'^2`` and
+the floor (``det < 2^-6``) rejects a set of frequencies that cannot separate the
+two taps. ``res`` is the remaining squared error of the term. ``C[t]`` is the
+exact integer sum.
+
+The divisor floor covers a missing fundamental, for example a neighbor band in
+reset or the first band of a row, whose ``west_data`` is tied to zero. The term
+then gets zero taps and its error flag, in the RTL and the model alike.
+
+Kernel entry
+~~~~~~~~~~~~
+
+The entry is written in one cycle to ``CAL_TARGET``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 15:0 to 95:80
+     - taps 0 to 5 (tap ``i`` in bits ``16i+15:16i``): square ``h0, h1``, cube
+       ``h0, h1``, cross ``h0, h1``
+   * - 111:96
+     - residual
+   * - 127:112
+     - range and temperature tag (``CAL_TAG``)
+
+Bits 63:0 are held by the low kernel memory and bits 127:64 by the high one, at
+the entry's address in both.
+
+Calibration
+-----------
+
+The sequencer runs idle, armed, capture, the passes, solve and write. Software
+arms it with ``CONTROL.ARM``. Capture starts at the first burst word after that,
+and the passes, the solve and the kernel write follow without software action.
+The calibration then ends, and ``STATUS`` reports DONE and the term error flags.
+
+A calibration ends without a kernel write when the burst is short, when software
+writes ``CONTROL.ABORT``, and on either reset. ``STATUS`` then reports ABORTED
+(and SHORT_BURST for a short burst).
+
+Calibration time
+~~~~~~~~~~~~~~~~
+
+Calibration time is counted at the ports, from the first cycle after the last
+captured word was on ``south_data`` to the cycle whose closing edge writes the
+kernel entry. The core counts it in ``CAL_CYCLES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - capture pipeline, from the port to the last memory write
+     - 6
+   * - three passes of 1,024 words at one word every two cycles, with flush and
+       phasor normalization
+     - at most 3 x 2,080
+   * - solve and kernel write
+     - at most 1,900
+   * - total
+     - at most 8,146, against the limit of 8,192
+
+With three accumulators four passes would take over 8,192 cycles before the
+solve, so ``NUM_ACCUMULATORS`` cannot go below 4.
+
+Kernel bank
+-----------
+
+The kernel bank has three requesters: the solver's kernel write, a tap load, and
+an APB window access. Tap loads and window accesses come over the one command
+handshake from the APB side, so they never meet each other. When the solver's
+write meets one of them in the same cycle, the solver is served first, and the
+other follows in the next cycle. A tap load of the entry being written therefore
+reads the new entry, and a window write of that entry leaves the window data.
+
+A tap load reads both memories at the entry's address into the shadow
+registers, then copies the six taps into the active registers in one cycle.
+After a core reset the active taps are zero, so ``north_data`` carries the
+uncorrected samples until software writes ``KERNEL_SELECT`` again. The APB
+registers keep their values through a core reset, but the core does not reload
+the taps by itself.
+
+Clocks and resets
+-----------------
+
+``clk`` (833 ps) and ``pclk`` (10 ns) are asynchronous. The configuration
+(phasor table, ``CAL_TARGET``, ``CAL_TAG``) lives in the APB domain. The core
+reads it only while the calibration handshake is open, and the APB side refuses
+every configuration write in that time with PSLVERR, so the core always reads
+stable values.
+
+Handshakes
+~~~~~~~~~~
+
+Two four-phase request and acknowledge pairs cross between the domains, each
+through two-flop synchronizers, with the request's operands and the response's
+data held stable while the pair is high:
+
+* the command handshake carries tap loads, window reads and writes, capture
+  reads and aborts, and each APB transfer that starts one waits (PREADY low)
+  until its acknowledge;
+* the calibration handshake opens with ``CONTROL.ARM`` and is acknowledged when
+  the calibration ends, with its result.
+
+The APB side raises a request only while the acknowledge it sees is low. After
+any reset the core side does not execute a request until it has seen that
+request low once. A request that is still high from before the reset is
+acknowledged with an error and is not executed. This drops every request that a
+reset interrupts, however short the reset, and it never leaves a request without
+an answer.
+
+Resets
+~~~~~~
+
+Every flop resets synchronously, because the ASAP7 scan flop has no asynchronous
+reset. ``rst_n`` is synchronized into ``clk`` and ``presetn`` into ``pclk`` by two
+flops on assertion and release, and each synchronized reset is distributed as a
+timed signal, registered once more in each unit. Both clocks must run during
+reset, and each reset must be held for at least four cycles of its own clock.
+The synchronized APB reset is synchronized again into ``clk``, where it resets the
+core side of both handshakes and aborts a calibration. The synchronized core
+reset is synchronized into ``pclk``, where the APB side sees it as
+``STATUS.CORE_RESET``. In ``scan_mode`` each synchronizer is bypassed by its
+reset pin, so the tester controls both resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - APB domain
+   * - core reset alone
+     - ``north_data`` and ``east_data`` read zero; a calibration ends without a
+       kernel write; active taps become zero
+     - registers keep their values; a core access in flight or started during
+       the reset ends with PSLVERR; an open calibration ends ABORTED
+   * - APB reset alone
+     - correction continues on the active taps; a calibration ends without a
+       kernel write; a request not yet executed is dropped
+     - registers reset; no transfer is accepted (PREADY stays low)
+
+Gated units reset too, because each clock gate is open while its domain's reset
+is asserted. Memory enables are qualified by the synchronized reset, so no
+write can be issued by a unit that is half in reset. The window and capture
+data held for a handshake have no reset.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, test enable on
+``scan_en``) stop the accumulators, the solver and the capture path while the
+sequencer is idle. The capture gate is also open while an APB capture read is
+pending, so the read finds a running clock. The corrector, the stream registers
+and the kernel bank run ungated.
+
+Scan
+----
+
+Every flop except the reset synchronizers is swapped to a scan flop (SDFH) after
+synthesis and stitched by placement into eight balanced chains from
+``scan_in[i]`` to ``scan_out[i]``. A lockup latch is inserted wherever a chain
+passes from one clock to the other. In mode ``shift`` both clocks run at 10 ns
+and are timed together, with ``scan_en`` and ``scan_mode`` held at 1.
+
+Floorplan and clocking
+----------------------
+
+The outline is an L, twice as wide as tall, with a notch at the north-west corner
+a quarter of the width by a third of the height. The notch holds the band's clock
+divider and deskew, so it has no row, cell, wire or strap. The clock pin sits on
+the notch's south face. The first synthesis fixes the die at 54% utilization;
+the plan's estimate is a 200 by 100 um bounding box with a 50 by 33 um notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - south-west, along the south edge
+     - four capture memories in mirrored pairs, pins facing a shared channel
+   * - above the memory row, and east of the notch to the north edge
+     - accumulators and solver
+   * - east of them, upper half
+     - kernel memories, pins toward the corrector
+   * - east part, full height
+     - corrector lanes, south input registers near their pins, north registers
+       along the north edge
+   * - south, middle
+     - APB pins and control, scan pins
+   * - east edge
+     - chain output registers; west edge: west registers at the same heights
+
+Macros sit flush with the core edge or at least 10 um apart, with keep-outs for
+the hold buffers that every memory input needs. The clock enters on the notch's
+south face and feeds a balanced tree. Signals use M1 to M7; M8 and M9 carry
+power at a pitch that divides the die width, so the grid repeats across the
+abutment.
