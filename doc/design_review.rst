@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who reported only faults they could show with a
+failing case. A second set of cases was later found by reading the plan and the
+requirements. Each fault below is fixed in the specification. The last column
+names the testbench run (``+test=...``) or the flow run that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - After a calibration the capture clock gate closes, so an APB read of a
+       captured word returns stale data or never completes.
+     - medium
+     - The capture gate is open while an APB capture read is pending.
+     - ``capture_read``
+   * - DR2
+     - One own-sample delay cannot align both the capture word (stage 4) and the
+       cross product (stage 5), so the cross product used ``u[n+2] v[n]``.
+     - medium
+     - One delay line with taps at stages 3, 4, 5 and 10.
+     - ``workload`` (distinct own and neighbor streams, nonzero cross taps,
+       bit-exact)
+   * - DR3
+     - Calibration time counted from the memory write ends six cycles late.
+     - low
+     - Counted at the ports, from the first cycle after the last burst word on
+       ``south_data``.
+     - ``workload`` figure ``cal_cycles``, held to 8,192 by the locked goal
+   * - DR4
+     - An APB reset in mid-calibration resets the phasor table under a running
+       pass, lets a configuration write through while the busy flag is
+       re-synchronized, and clears the held data of a waiting window write.
+     - high
+     - The APB reset, synchronized into ``clk``, aborts the calibration without
+       a kernel write and resets the core side of both handshakes; held window
+       data have no reset.
+     - ``apb_reset``
+   * - DR5
+     - Gated units never see the synchronous reset, so a solver left in its
+       write state writes a random entry once its gate opens.
+     - high
+     - Every clock gate is open while its domain's reset is asserted.
+     - ``core_reset``, gate-level simulation from random starts, four-state run
+   * - DR6
+     - An asynchronously asserted reset reaches synchronous-reset flops on
+       different edges, so a kernel write can be half done.
+     - high
+     - Reset synchronized on assertion and release, distributed as a timed
+       signal; memory enables qualified by it.
+     - ``kernel_write_reset``; reset paths timed in ``func``
+   * - DR7
+     - Location stitching mixes ``clk`` and ``pclk`` flops in one chain, with
+       about -120 ps of hold at each hop.
+     - medium
+     - A lockup latch at each change of clock; both clocks timed together in
+       ``shift`` with no crossing exceptions.
+     - ``shift`` timing at sign-off, scan shift simulation through every chain
+   * - DR8
+     - A zero neighbor stream gives the solver a zero divisor, and full-scale
+       cross taps are written without an error.
+     - medium
+     - A divisor below the floor gives zero taps for its term and sets the term's
+       error flag, in the RTL and the model.
+     - ``errors`` (burst with ``west_data`` at zero)
+   * - DR9
+     - The accumulators and solver do not fit between the memory row and the
+       notch, so placement spreads the shared operand select over about 100 um.
+     - medium
+     - Their region runs above the memory row and east of the notch to the north
+       edge; the kernel memories move beside the corrector; no region above
+       65%.
+     - floorplan check in CI (region utilization), placed density map
+   * - DR10
+     - With minimum delays of 0 an abutted pair keeps 16 ps of hold at FF, 2 ps
+       short after uncertainty and model error.
+     - medium
+     - ``east_data`` changes no earlier than 20 ps after the mean clock arrival
+       (output minimum delay of -20 ps).
+     - abutted-pair check at SS and FF
+   * - DR11
+     - Read against the clock pin, ``north_data`` must fit the insertion delay
+       and clock-to-output into 358 ps and misses by 67 ps.
+     - high
+     - Every port delay counts from the mean clock arrival at each corner.
+     - sign-off timing with port budgets, timing-model check
+
+Points settled in the specification
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Point
+     - Decision
+     - Covered by
+   * - Exact ``cos(0)`` from a 64-entry quarter-wave table
+     - Entries at integer phases, ``T[0] = 0``, the peak 2047 formed outside the
+       table.
+     - ``accuracy`` (planted taps recovered, not only bit-exact)
+   * - Active taps after a core reset alone
+     - Zero until software writes ``KERNEL_SELECT`` again.
+     - ``core_reset``
+   * - Kernel bank order when requests meet on one entry
+     - The solver's write first, then the open command.
+     - ``collisions``
+
+Second review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case in the plan
+     - Fix
+     - Covered by
+   * - 1
+     - A presetn pulse of one or two ``pclk`` cycles releases the core side of
+       the handshake before the cleared request has crossed, so the core takes
+       the stale request as new and executes an arm or a window write.
+     - After any reset the core side executes no request until it has seen the
+       request low; a request still high is answered with an error.
+     - ``apb_reset`` (short pulses with a pending request)
+   * - 2
+     - The usual 64-entry sine table at half-step phases rotates every phasor by
+       pi/256, which leaves about 2.5% of the third harmonic uncorrected, while
+       the RTL and a model with the same table still agree bit for bit.
+     - Table entries at integer phases, the peak formed outside the table.
+     - ``accuracy``
