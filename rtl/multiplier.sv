@@ -38,9 +38,9 @@ module multiplier #(
     return levels;
   endfunction
 
-  // The bias row sums the sign-extension constants of every booth row, the
+  // the bias row holds the sign-extension constants of the booth rows, the
   // negation bit of the top digit (the sign of b) and the rounding addend, which
-  // is 2^(s-1) - 1 for a negative product and 2^(s-1) otherwise.
+  // is 2^(s-1) - 1 for a negative product and 2^(s-1) otherwise
   function automatic logic [WIDTH-1:0] bias(logic negative, logic top_negate);
     logic [WIDTH-1:0] value;
     value = '0;
