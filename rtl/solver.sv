@@ -236,11 +236,13 @@ module solver #(
   logic signed [15:0]       carry_5;
   logic                     overflow_5;
   logic                     negative_5;
-  logic signed [39:0]       raw_rounded;
-  logic signed [39:0]       raw_clamped;
+  logic signed [33:0]       raw_rounded;
+  logic signed [33:0]       raw_rounded_6;
+  logic signed [15:0]       carry_6;
+  logic                     overflow_6;
+  logic                     negative_6;
+  logic signed [33:0]       raw_clamped;
   logic signed [15:0]       raw_value;
-  logic signed [15:0]       raw_x_6;
-  logic signed [15:0]       raw_y_6;
   logic signed [15:0]       raw_x_7;
   logic signed [15:0]       raw_y_7;
   logic signed [15:0]       raw_x_8;
@@ -1139,44 +1141,49 @@ module solver #(
     .exponent_out  (result_e)
   );
 
-  // stage 5: rounding and limits of the fixed-point results
+  // stages 5 and 6: rounding, then limits, of the fixed-point results
   always_comb begin
     case (pipe_op[5])
-      OP_NEWTON_T: raw_rounded = (norm_x + 40'sd16384 - 40'(norm_x[39])) >>> 15;
-      OP_NEWTON_R: raw_rounded = (norm_x + 40'sd512 - 40'(norm_x[39])) >>> 10;
-      default: raw_rounded = norm_x;
+      OP_NEWTON_T: raw_rounded = (norm_x[33:0] + 34'sd16384 - 34'(norm_x[39])) >>> 15;
+      OP_NEWTON_R: raw_rounded = (norm_x[33:0] + 34'sd512 - 34'(norm_x[39])) >>> 10;
+      default: raw_rounded = norm_x[33:0];
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    raw_rounded_6 <= raw_rounded;
+    carry_6 <= carry_5;
+    overflow_6 <= overflow_5;
+    negative_6 <= negative_5;
+  end
+
   always_comb begin
-    case (pipe_op[5])
-      OP_NEWTON_T: raw_clamped = (raw_rounded > 40'sd2047) ? 40'sd2047 : ((raw_rounded < -40'sd2048) ? -40'sd2048 : raw_rounded);
-      OP_TAPFIX: raw_clamped = (raw_rounded > 40'sd32767) ? 40'sd32767 : ((raw_rounded < -40'sd32768) ? -40'sd32768 : raw_rounded);
-      default: raw_clamped = (raw_rounded > 40'sd32767) ? 40'sd32767 : ((raw_rounded < 40'sd0) ? 40'sd0 : raw_rounded);
+    case (pipe_op[6])
+      OP_NEWTON_T: raw_clamped = (raw_rounded_6 > 34'sd2047) ? 34'sd2047 : ((raw_rounded_6 < -34'sd2048) ? -34'sd2048 : raw_rounded_6);
+      OP_TAPFIX: raw_clamped = (raw_rounded_6 > 34'sd32767) ? 34'sd32767 : ((raw_rounded_6 < -34'sd32768) ? -34'sd32768 : raw_rounded_6);
+      default: raw_clamped = (raw_rounded_6 > 34'sd32767) ? 34'sd32767 : ((raw_rounded_6 < 34'sd0) ? 34'sd0 : raw_rounded_6);
     endcase
   end
 
   // a scaling shift past the top saturates in the direction of the sign
   always_comb begin
-    if (overflow_5 && (pipe_op[5] == OP_TAPFIX)) begin
-      raw_value = negative_5 ? -16'sd32768 : 16'sd32767;
-    end else if (overflow_5 && (pipe_op[5] == OP_RESFIX)) begin
-      raw_value = negative_5 ? 16'sd0 : 16'sd32767;
+    if (overflow_6 && (pipe_op[6] == OP_TAPFIX)) begin
+      raw_value = negative_6 ? -16'sd32768 : 16'sd32767;
+    end else if (overflow_6 && (pipe_op[6] == OP_RESFIX)) begin
+      raw_value = negative_6 ? 16'sd0 : 16'sd32767;
     end else begin
       raw_value = raw_clamped[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pipe_op[5] == OP_NEWTON_T) begin
-      raw_x_6 <= carry_5;
-      raw_y_6 <= raw_value;
+    if (pipe_op[6] == OP_NEWTON_T) begin
+      raw_x_7 <= carry_6;
+      raw_y_7 <= raw_value;
     end else begin
-      raw_x_6 <= raw_value;
-      raw_y_6 <= 16'sd0;
+      raw_x_7 <= raw_value;
+      raw_y_7 <= 16'sd0;
     end
-    raw_x_7 <= raw_x_6;
-    raw_y_7 <= raw_y_6;
     raw_x_8 <= raw_x_7;
     raw_y_8 <= raw_y_7;
   end
