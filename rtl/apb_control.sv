@@ -497,7 +497,7 @@ module apb_control #(
     end
   end
 
-  // core side: both responders restart after either reset
+  // both responders restart after either reset
   always_ff @(posedge clk) begin
     apb_reset_core <= apb_reset_synced;
     apb_reset_core_previous <= apb_reset_core;

@@ -63,7 +63,7 @@ module kernel_bank (
     end
   end
 
-  // arbiter: the solver write always goes first, the command follows
+  // the solver write goes ahead of the pending command
   assign command_issue = command_pending && !kernel_write_valid;
 
   assign memory_enable = !reset_q && (kernel_write_valid || command_pending);
