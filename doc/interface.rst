@@ -169,9 +169,11 @@ window access, a capture read, an abort) holds ``apb_pready`` low until the
 core's acknowledge has passed back through the synchronizers, which takes about
 four to six ``pclk`` cycles. ``apb_pslverr`` is valid with ``apb_pready``.
 
-Any access to an unmapped address, a write to a read-only register and a read of
-a write-only register end with PSLVERR and have no effect; such a read returns
-zero.
+Any access to an unmapped or misaligned address, a write to a read-only register
+and a read of a write-only register end with PSLVERR and have no effect; such a
+read returns zero. During the APB reset ``apb_pready`` is held low, so no
+transfer completes. Because ``presetn`` is synchronized, a transfer can still
+complete in the first two ``pclk`` cycles after ``presetn`` falls.
 
 Register map
 ------------
@@ -331,8 +333,9 @@ Commands
      - opens the calibration handshake; BUSY is set in the same transfer
    * - ``CONTROL.ABORT``
      - any time
-     - when BUSY, the core ends the calibration without a kernel write and the
-       transfer waits for the core; otherwise no effect
+     - when BUSY, the core ends the calibration without a kernel write, and the
+       transfer ends once the calibration has ended, so BUSY reads 0 and
+       ABORTED 1 right after it; otherwise no effect
    * - ``KERNEL_SELECT``
      - not CORE_RESET
      - stores the entry and loads its taps; the transfer ends after the taps
@@ -362,10 +365,12 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - solver kernel write and a tap load or window access in the same cycle
-     - the solver's write first, the other in the next cycle; a tap load of the
-       same entry reads the new entry, and a window write of the same entry
-       leaves the window data in the entry
+   * - solver kernel write and a tap load or window access of the same entry
+     - each access is whole: a tap load or window read returns either the old
+       or the new entry, and after a window write the entry holds either the
+       window data or the solver's entry, never a mix; the order is free at the
+       ports (inside the kernel bank the solver's write goes first when both
+       arrive in one cycle)
    * - tap load or window access while a calibration runs
      - served; the kernel bank is independent of the capture memories
    * - kernel select during a tap load
@@ -388,6 +393,12 @@ Requests that meet
        set
    * - APB reset during a calibration
      - the calibration ends without a kernel write; the APB registers reset
-   * - first access after a reset ends
-     - served normally once the synchronized reset has been released, about
-       three cycles of that domain's clock after the reset pin rises
+   * - first APB access after ``presetn`` rises
+     - waits with PREADY low until the synchronized reset is released (two to
+       three ``pclk`` cycles), then is served normally
+   * - first core access after ``rst_n`` rises
+     - refused with PSLVERR while ``STATUS.CORE_RESET`` still reads 1 (two to
+       three ``pclk`` cycles), served normally once it reads 0
+   * - first stream word after ``rst_n`` rises
+     - the first word captured after the synchronized reset is released starts
+       the valid outputs; earlier words are dropped

@@ -199,8 +199,8 @@ Capture starts at the first word whose burst flag (stage 4) is set while the
 calibration is armed, and writes 1,024 consecutive words, one per cycle, 2,048
 samples of each stream. Word ``w`` (0 to 1023) is written to capture memory
 ``w[9:8]`` at address ``w[7:0]``. If the burst flag of any of these words is
-clear, the burst was short: the calibration ends with the SHORT_BURST error and
-writes no kernel entry. Burst words after the 1,024th are ignored.
+clear, the burst was short: the calibration ends at that word with the
+SHORT_BURST error and writes no kernel entry. Burst words after the 1,024th are ignored.
 
 The capture memories are written only during capture and read only by the
 passes, or over APB while the engine is idle.
@@ -265,6 +265,12 @@ phasors of the fundamentals whose product forms the distortion frequency. The
 solver inverts this relation. Intermodulation entries whose frequency is formed
 by two different tones of the same term carry a factor 2 (square) or 3 (cube)
 and are not supported; harmonic and cross-band sum entries are.
+
+The 12-bit table leaks each fundamental into other frequency bins at about
+-100 dBc. A tone leaks only into bins whose frequency word has the same power
+of two as its own, so the cube bin ``3f`` always receives some leakage from its
+own fundamental. Square and cross bins stay clean when the own tones use even
+frequency words and the neighbor tones odd ones.
 
 Solver
 ------
@@ -394,6 +400,8 @@ the floor (``det < 2^-6``) rejects a set of frequencies that cannot separate the
 two taps. ``res`` is the remaining squared error of the term. ``C[t]`` is the
 exact integer sum.
 
+A term that no entry names gets zero taps without an error flag.
+
 The divisor floor covers a missing fundamental, for example a neighbor band in
 reset or the first band of a row, whose ``west_data`` is tied to zero. The term
 then gets zero taps and its error flag, in the RTL and the model alike.
@@ -444,14 +452,14 @@ kernel entry. The core counts it in ``CAL_CYCLES``.
    * - Step
      - Cycles
    * - capture pipeline, from the port to the last memory write
-     - 6
+     - 5
    * - three passes of 1,024 words at one word every two cycles, with flush and
        phasor normalization
      - at most 3 x 2,080
    * - solve and kernel write
      - at most 1,900
    * - total
-     - at most 8,146, against the limit of 8,192
+     - at most 8,145, against the limit of 8,192
 
 With three accumulators four passes would take over 8,192 cycles before the
 solve, so ``NUM_ACCUMULATORS`` cannot go below 4.
@@ -509,7 +517,9 @@ Every flop resets synchronously, because the ASAP7 scan flop has no asynchronous
 reset. ``rst_n`` is synchronized into ``clk`` and ``presetn`` into ``pclk`` by two
 flops on assertion and release, and each synchronized reset is distributed as a
 timed signal, registered once more in each unit. Both clocks must run during
-reset, and each reset must be held for at least four cycles of its own clock.
+reset. ``presetn`` must be held low for at least four ``pclk`` cycles, and
+``rst_n`` for at least four ``pclk`` cycles too (40 ns), so that the APB side
+sees every core reset in ``STATUS.CORE_RESET``.
 The synchronized APB reset is synchronized again into ``clk``, where it resets the
 core side of both handshakes and aborts a calibration. The synchronized core
 reset is synchronized into ``pclk``, where the APB side sees it as
@@ -533,7 +543,8 @@ reset pin, so the tester controls both resets.
      - registers reset; no transfer is accepted (PREADY stays low)
 
 Gated units reset too, because each clock gate is open while its domain's reset
-is asserted. Memory enables are qualified by the synchronized reset, so no
+is asserted and for one cycle after it, while the unit's registered copy of the
+reset is still asserted. Memory enables are qualified by the synchronized reset, so no
 write can be issued by a unit that is half in reset. The window and capture
 data held for a handshake have no reset.
 
