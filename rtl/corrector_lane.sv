@@ -35,6 +35,7 @@ module corrector_lane (
   logic [18:0]             carry_last;
   logic signed [18:0]      correction_stage10;
   logic signed [19:0]      difference;
+  logic                    overflow;
   logic signed [15:0]      corrected;
 
   // square, stages 2 and 3
@@ -126,15 +127,8 @@ module corrector_lane (
   // subtraction and saturation, stage 11
   assign difference = 20'(sample_stage10) - 20'(correction_stage10);
 
-  always_comb begin
-    if (difference[19] && !(&difference[18:15])) begin
-      corrected = 16'sh8000;
-    end else if (!difference[19] && (|difference[18:15])) begin
-      corrected = 16'sh7fff;
-    end else begin
-      corrected = difference[15:0];
-    end
-  end
+  assign overflow = (|difference[19:15]) & ~(&difference[19:15]);
+  assign corrected = overflow ? {difference[19], {15{~difference[19]}}} : difference[15:0];
 
   always_ff @(posedge clk) begin
     result_stage11 <= corrected;

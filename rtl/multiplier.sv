@@ -69,6 +69,7 @@ module multiplier #(
   logic [A_WIDTH:0]          multiplicand;
   logic [DIGITS-1:0]         digit_negate;
   logic                      negative_product;
+  logic                      top_negate;
   logic [WIDTH-1:0]          bias_row;
   wire  [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree_row;
   logic [WIDTH-1:0]          partial_sum;
@@ -110,14 +111,9 @@ module multiplier #(
   // rounding direction and bias row
   assign negative_product = (a[A_WIDTH-1] ^ b[B_WIDTH-1]) & (|a) & (|b);
 
-  always_comb begin
-    case ({b[B_WIDTH-1], negative_product})
-      2'b00:   bias_row = BIAS_POSITIVE;
-      2'b01:   bias_row = BIAS_NEGATIVE;
-      2'b10:   bias_row = BIAS_POSITIVE_TOP;
-      default: bias_row = BIAS_NEGATIVE_TOP;
-    endcase
-  end
+  assign top_negate = b[B_WIDTH-1];
+  assign bias_row = top_negate ? (negative_product ? BIAS_NEGATIVE_TOP : BIAS_POSITIVE_TOP)
+                               : (negative_product ? BIAS_NEGATIVE : BIAS_POSITIVE);
 
   assign tree_row[0][DIGITS] = bias_row;
 
@@ -169,13 +165,8 @@ module multiplier #(
     assign upper = shifted[SHIFTED_WIDTH-1:OUT_WIDTH-1];
     assign overflow = (|upper) & ~(&upper);
 
-    always_comb begin
-      if (overflow) begin
-        saturated = {shifted[SHIFTED_WIDTH-1], {(OUT_WIDTH - 1){~shifted[SHIFTED_WIDTH-1]}}};
-      end else begin
-        saturated = shifted[OUT_WIDTH-1:0];
-      end
-    end
+    assign saturated = overflow ? {upper[SHIFTED_WIDTH-OUT_WIDTH], {(OUT_WIDTH - 1){~upper[SHIFTED_WIDTH-OUT_WIDTH]}}}
+                                : shifted[OUT_WIDTH-1:0];
   end
 
   // stage 2
