@@ -400,5 +400,6 @@ Requests that meet
      - refused with PSLVERR while ``STATUS.CORE_RESET`` still reads 1 (two to
        three ``pclk`` cycles), served normally once it reads 0
    * - first stream word after ``rst_n`` rises
-     - the first word captured after the synchronized reset is released starts
-       the valid outputs; earlier words are dropped
+     - the word captured at the fourth rising edge of ``clk`` after ``rst_n``
+       rises (two synchronizer stages and the unit's reset register) starts the
+       valid outputs; earlier words are dropped
