@@ -12,7 +12,8 @@ module float_aligner (
   logic [32:0] shifted;
   logic [32:0] shifted_q;
   logic        negative_2;
-  logic [32:0] rounded;
+  logic [33:0] signed_shifted;
+  logic [33:0] rounded;
 
   always_ff @(posedge clk) begin
     magnitude_q <= magnitude;
@@ -34,10 +35,13 @@ module float_aligner (
     negative_2 <= negative_q;
   end
 
-  assign rounded = (shifted_q + 33'd1) >> 1;
+  // Round half away from zero and apply the sign with one increment, since
+  // -floor((s + 1) / 2) equals floor((~s + 1) / 2) in two's complement.
+  assign signed_shifted = {1'b0, shifted_q} ^ {34{negative_2}};
+  assign rounded = signed_shifted + 34'd1;
 
   always_ff @(posedge clk) begin
-    aligned <= negative_2 ? 32'(-rounded) : rounded[31:0];
+    aligned <= rounded[32:1];
   end
 
 endmodule

@@ -35,8 +35,8 @@ module normalizer (
   logic signed [13:0] exponent_3;
   logic [5:0]         length_3;
 
-  logic [16:0]        rounded_real;
-  logic [16:0]        rounded_imaginary;
+  logic [17:0]        rounded_real;
+  logic [17:0]        rounded_imaginary;
   logic signed [13:0] exponent_sum;
 
   // stage 1: magnitudes
@@ -96,9 +96,10 @@ module normalizer (
     length_3 <= length_2;
   end
 
-  // stage 4: round half away from zero, restore the sign, saturate
-  assign rounded_real = ({1'b0, truncated_real} + 17'd1) >> 1;
-  assign rounded_imaginary = ({1'b0, truncated_imaginary} + 17'd1) >> 1;
+  // stage 4: round half away from zero and restore the sign with one
+  // increment each, then saturate
+  assign rounded_real = ({2'b00, truncated_real} ^ {18{negative_real_3}}) + 18'd1;
+  assign rounded_imaginary = ({2'b00, truncated_imaginary} ^ {18{negative_imaginary_3}}) + 18'd1;
   assign exponent_sum = exponent_3 + 14'(length_3) - 14'sd15;
 
   always_comb begin
@@ -107,8 +108,8 @@ module normalizer (
       imaginary_out = 16'sd0;
       exponent_out = -12'sd2048;
     end else begin
-      real_out = negative_real_3 ? 16'(-rounded_real) : (rounded_real[15] ? 16'sd32767 : rounded_real[15:0]);
-      imaginary_out = negative_imaginary_3 ? 16'(-rounded_imaginary) : (rounded_imaginary[15] ? 16'sd32767 : rounded_imaginary[15:0]);
+      real_out = (!negative_real_3 && rounded_real[16]) ? 16'sd32767 : rounded_real[16:1];
+      imaginary_out = (!negative_imaginary_3 && rounded_imaginary[16]) ? 16'sd32767 : rounded_imaginary[16:1];
       exponent_out = exponent_sum[11:0];
     end
   end
