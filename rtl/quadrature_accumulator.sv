@@ -27,10 +27,8 @@ module quadrature_accumulator (
   logic signed [11:0] sine;
 
   logic [15:0]        sample_next;
-  logic signed [15:0] sample_q;
-  logic signed [11:0] cosine_q;
-  logic signed [11:0] sine_q;
   logic [2:0]         valid_pipe;
+  logic               solver_mode;
 
   logic signed [15:0] multiplier_a [2];
   logic signed [11:0] multiplier_b [2];
@@ -61,7 +59,7 @@ module quadrature_accumulator (
     end
   end
 
-  // phase of the sample entering sample_q
+  // phase of the next sample
   always_ff @(posedge clk) begin
     if (clear) begin
       phase <= 8'd0;
@@ -91,14 +89,6 @@ module quadrature_accumulator (
   end
 
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      sample_q <= sample_next;
-      cosine_q <= cosine;
-      sine_q <= sine;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (reset_q || clear) begin
       valid_pipe <= 3'b000;
     end else begin
@@ -106,11 +96,26 @@ module quadrature_accumulator (
     end
   end
 
-  // shared operand select
-  assign multiplier_a[0] = operand_select ? operand_a[15:0] : sample_q;
-  assign multiplier_a[1] = operand_select ? operand_a[31:16] : sample_q;
-  assign multiplier_b[0] = operand_select ? operand_b[11:0] : cosine_q;
-  assign multiplier_b[1] = operand_select ? operand_b[23:12] : sine_q;
+  // Shared operand select, registered so that the reduction starts from local
+  // flops. The select is a registered copy because the solver raises it well
+  // ahead of its first operand.
+  always_ff @(posedge clk) begin
+    solver_mode <= operand_select;
+  end
+
+  always_ff @(posedge clk) begin
+    if (solver_mode) begin
+      multiplier_a[0] <= operand_a[15:0];
+      multiplier_a[1] <= operand_a[31:16];
+      multiplier_b[0] <= operand_b[11:0];
+      multiplier_b[1] <= operand_b[23:12];
+    end else if (sample_valid) begin
+      multiplier_a[0] <= sample_next;
+      multiplier_a[1] <= sample_next;
+      multiplier_b[0] <= cosine;
+      multiplier_b[1] <= sine;
+    end
+  end
 
   multiplier #(
     .A_WIDTH     (16),
@@ -139,7 +144,7 @@ module quadrature_accumulator (
   // The 40-bit sums are split at bit 20. The high half adds the high part of
   // the product one cycle later together with the registered carry, so each
   // sum is exact one cycle after its last product.
-  assign accumulate = valid_pipe[2] && !operand_select;
+  assign accumulate = valid_pipe[2] && !solver_mode;
   assign low_sum_i = {1'b0, low_i} + {1'b0, product_cosine[19:0]};
   assign low_sum_q = {1'b0, low_q} + {1'b0, ~product_sine[19:0]} + 21'd1;
 

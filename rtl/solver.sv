@@ -107,12 +107,13 @@ module solver #(
   localparam logic [5:0] STEP_RESFIX = 6'd49;
   localparam logic [5:0] STEP_DRAIN = 6'd50;
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 10;
 
   logic                     reset_q;
 
   // control state
   logic [5:0]               step;
+  logic [5:0]               step_next;
   logic [1:0]               term;
   logic [3:0]               entry;
   logic [2:0]               store_count;
@@ -122,11 +123,12 @@ module solver #(
   logic                     recip_in_term;
 
   logic [23:0]              scanned;
-  logic [7:0]               entry_frequency;
   logic [3:0]               entry_a;
   logic [3:0]               entry_b;
   logic [3:0]               entry_c;
   logic                     cube;
+  logic signed [11:0]       scanned_cosine;
+  logic signed [11:0]       scanned_sine;
   logic signed [11:0]       entry_cosine;
   logic signed [11:0]       entry_sine;
 
@@ -135,8 +137,6 @@ module solver #(
   logic                     check;
   logic [3:0]               propose_op;
   logic [4:0]               propose_dst;
-  logic [4:0]               propose_a;
-  logic [4:0]               propose_b;
   logic                     propose_immediate;
   logic signed [15:0]       immediate_value;
   logic signed [11:0]       immediate_exponent;
@@ -151,15 +151,15 @@ module solver #(
 
   // register file, x in 43:28, y in 27:12, e in 11:0
   logic [43:0]              register_file [23];
+  logic [4:0]               read_address_a;
+  logic [4:0]               read_address_b;
   logic [43:0]              read_a;
   logic [43:0]              read_b;
+  logic [15:0]              reference_bad;
   logic                     bad_a;
   logic                     bad_b;
   logic                     bad_c;
   logic                     det_rejected;
-  logic signed [11:0]       read_a_exponent;
-  logic signed [11:0]       read_b_exponent;
-  logic signed [15:0]       read_a_real;
 
   // pipeline control
   logic [STAGES:1]          pipe_valid;
@@ -188,65 +188,70 @@ module solver #(
   logic signed [13:0]       exponent_a;
   logic signed [13:0]       exponent_b;
   logic signed [13:0]       exponent_difference;
+  logic                     fix_overflow;
+
+  // stage 2
+  logic signed [13:0]       difference_2;
+  logic signed [13:0]       exponent_a_2;
+  logic signed [13:0]       exponent_b_2;
+  logic [1:0]               shift_2;
   logic signed [13:0]       exponent_start;
+  logic [16:0]              magnitude_a_2;
+  logic [16:0]              magnitude_b_2;
+  logic                     negative_b_2;
   logic signed [13:0]       shift_a_full;
   logic signed [13:0]       shift_b_full;
   logic [5:0]               shift_a;
   logic [5:0]               shift_b;
-  logic                     fix_overflow;
-  logic [16:0]              magnitude_a;
-  logic [16:0]              magnitude_b;
 
-  // stages 2 to 4
-  logic signed [13:0]       exponent_2;
-  logic signed [13:0]       exponent_3;
-  logic signed [13:0]       exponent_4;
-  logic signed [15:0]       carry_2;
-  logic signed [15:0]       carry_3;
-  logic signed [15:0]       carry_4;
-  logic                     overflow_2;
-  logic                     overflow_3;
-  logic                     overflow_4;
-  logic                     negative_2;
-  logic                     negative_3;
-  logic                     negative_4;
+  // values carried along stages 2 to 8
+  logic signed [13:0]       exponent_pipe [3:8];
+  logic signed [15:0]       carry_pipe [2:8];
+  logic                     overflow_pipe [2:8];
+  logic                     negative_pipe [2:8];
+
+  // stage 5
   logic signed [31:0]       aligned_a;
   logic signed [31:0]       aligned_b;
   logic signed [27:0]       product_0;
   logic signed [27:0]       product_1;
   logic signed [27:0]       product_2;
   logic signed [27:0]       product_3;
-
-  // sum stage
-  logic signed [33:0]       sum_left;
-  logic signed [33:0]       sum_right;
-  logic                     sum_subtract;
-  logic signed [33:0]       sum_x;
-  logic signed [28:0]       sum_y_left;
-  logic signed [28:0]       sum_y_right;
-  logic                     sum_y_subtract;
-  logic signed [28:0]       sum_y;
   logic signed [39:0]       selected_in_phase;
   logic signed [39:0]       selected_quadrature;
+  logic signed [39:0]       sum_left;
+  logic signed [39:0]       sum_right;
+  logic                     sum_subtract;
+  logic signed [39:0]       sum_y_left;
+  logic signed [39:0]       sum_y_right;
+  logic                     sum_y_subtract;
 
-  // stage 5 onwards
+  // stage 6
+  logic [40:0]              addend_x_left;
+  logic [40:0]              addend_x_right;
+  logic [40:0]              addend_y_left;
+  logic [40:0]              addend_y_right;
+  logic [21:0]              low_x;
+  logic [21:0]              low_y;
+  logic [19:0]              high_x_0;
+  logic [19:0]              high_x_1;
+  logic [19:0]              high_y_0;
+  logic [19:0]              high_y_1;
+  logic [40:0]              sum_x;
+  logic [40:0]              sum_y;
+
+  // stage 7 onwards
   logic signed [39:0]       norm_x;
   logic signed [39:0]       norm_y;
   logic signed [13:0]       norm_exponent;
-  logic signed [15:0]       carry_5;
-  logic                     overflow_5;
-  logic                     negative_5;
   logic signed [33:0]       raw_rounded;
-  logic signed [33:0]       raw_rounded_6;
-  logic signed [15:0]       carry_6;
-  logic                     overflow_6;
-  logic                     negative_6;
+  logic signed [33:0]       raw_rounded_8;
   logic signed [33:0]       raw_clamped;
   logic signed [15:0]       raw_value;
-  logic signed [15:0]       raw_x_7;
-  logic signed [15:0]       raw_y_7;
-  logic signed [15:0]       raw_x_8;
-  logic signed [15:0]       raw_y_8;
+  logic signed [15:0]       raw_x_9;
+  logic signed [15:0]       raw_y_9;
+  logic signed [15:0]       raw_x_10;
+  logic signed [15:0]       raw_y_10;
   logic signed [15:0]       result_x;
   logic signed [15:0]       result_y;
   logic signed [11:0]       result_e;
@@ -260,28 +265,91 @@ module solver #(
   assign scanned = phasor_table[24*entry +: 24];
 
   quarter_wave_table u_cosine_table (
-    .phase (entry_frequency + 8'd64),
-    .sine  (entry_cosine)
+    .phase (scanned[7:0] + 8'd64),
+    .sine  (scanned_cosine)
   );
 
   quarter_wave_table u_sine_table (
-    .phase (entry_frequency),
-    .sine  (entry_sine)
+    .phase (scanned[7:0]),
+    .sine  (scanned_sine)
   );
 
-  // register reads
-  assign read_a = register_file[propose_a];
-  assign read_b = register_file[propose_b];
+  always_ff @(posedge clk) begin
+    {read_address_a, read_address_b} <= operand_addresses(step_next, entry_a, entry_b, entry_c, entry);
+  end
 
-  assign read_a_exponent = read_a[11:0];
-  assign read_b_exponent = read_b[11:0];
-  assign read_a_real = read_a[43:28];
+  // Register reads as and-or trees. Port a never reads T5 and port b never
+  // reads S0, S1, Q2 or TOTAL, except as the unused second operand of a unary
+  // operation.
+  always_comb begin
+    read_a = '0;
+    read_b = '0;
+    for (int r = 0; r < 23; r++) begin
+      if (5'(r) != REG_T5) begin
+        read_a = read_a | (register_file[r] & {44{read_address_a == 5'(r)}});
+      end
+      if ((r < 12) || (5'(r) >= REG_T0)) begin
+        read_b = read_b | (register_file[r] & {44{read_address_b == 5'(r)}});
+      end
+    end
+  end
 
-  // A reference must be a demodulated fundamental whose phasor is at least 2^28.
-  assign bad_a = (entry_a > 4'd11) || phasor_table[24*entry_a + 9] || (read_a_exponent < 12'sd14);
-  assign bad_b = (entry_b > 4'd11) || phasor_table[24*entry_b + 9] || (read_b_exponent < 12'sd14);
-  assign bad_c = (entry_c > 4'd11) || phasor_table[24*entry_c + 9] || (read_a_exponent < 12'sd14);
-  assign det_rejected = (read_a_real <= 16'sd0) || (read_a_exponent <= -12'sd21);
+  // A reference must be a demodulated fundamental whose phasor is at least
+  // 2^28. The phasors are not written during the solve, so the checks read
+  // them directly.
+  for (genvar i = 0; i < 12; i++) begin : gen_missing
+    assign reference_bad[i] = phasor_table[24*i + 9] || ($signed(register_file[i][11:0]) < 12'sd14);
+  end
+
+  for (genvar i = 12; i < 16; i++) begin : gen_no_entry
+    assign reference_bad[i] = 1'b1;
+  end
+
+  assign bad_a = reference_bad[entry_a];
+  assign bad_b = reference_bad[entry_b];
+  assign bad_c = reference_bad[entry_c];
+  assign det_rejected = ($signed(register_file[REG_T1][43:28]) <= 16'sd0) || ($signed(register_file[REG_T1][11:0]) <= -12'sd21);
+
+  // operand addresses of each step, registered ahead of the step
+  function automatic logic [9:0] operand_addresses(input logic [5:0] step_value, input logic [3:0] first,
+                                                    input logic [3:0] second, input logic [3:0] third,
+                                                    input logic [3:0] current);
+    case (step_value)
+      STEP_CMUL_AB: return {1'b0, first, 1'b0, second};
+      STEP_CMUL_C: return {REG_T0, 1'b0, third};
+      STEP_MAG2_Q: return {REG_T0, REG_T0};
+      STEP_CMULC: return {1'b0, current, REG_T0};
+      STEP_NEWTON_T1: return {REG_T1, REG_T1};
+      STEP_NEWTON_R1, STEP_NEWTON_R2: return {REG_T2, REG_T2};
+      STEP_NEWTON_T2: return {REG_T1, REG_T2};
+      STEP_RECIP_END: return {REG_T2, REG_T1};
+      STEP_SCALE_R: return {REG_T3, REG_T1};
+      STEP_REAL_R, STEP_ROT_R, STEP_MAG2_R: return {REG_T3, REG_T3};
+      STEP_ADD_S0: return {REG_S0, REG_T0};
+      STEP_ADD_S1: return {REG_S1, REG_T1};
+      STEP_ADD_Q2: return {REG_Q2, REG_T2};
+      STEP_MAG2_C: return {REG_T4, REG_T4};
+      STEP_DET: return {REG_T1, REG_T3};
+      STEP_A1: return {REG_S0, REG_T0};
+      STEP_A2: return {REG_S1, REG_T4};
+      STEP_B1: return {REG_S1, REG_T0};
+      STEP_B2: return {REG_S0, REG_T4};
+      STEP_DIFF_A: return {REG_T3, REG_T5};
+      STEP_DIFF_B: return {REG_T6, REG_T0};
+      STEP_CHECK_DET: return {REG_T1, REG_T1};
+      STEP_H0: return {REG_T3, REG_T1};
+      STEP_H1: return {REG_T6, REG_T1};
+      STEP_FIX0: return {REG_T3, REG_T3};
+      STEP_FIX1: return {REG_T6, REG_T6};
+      STEP_R1: return {REG_S0, REG_T3};
+      STEP_R2: return {REG_S1, REG_T6};
+      STEP_RES1: return {REG_Q2, REG_T4};
+      STEP_RES2: return {REG_T4, REG_T5};
+      STEP_TOTAL: return {REG_TOTAL, REG_T4};
+      STEP_RESFIX: return {REG_TOTAL, REG_TOTAL};
+      default: return {REG_T0, REG_T0};
+    endcase
+  endfunction
 
   // operation of each step
   always_comb begin
@@ -289,8 +357,6 @@ module solver #(
     check = 1'b0;
     propose_op = OP_REAL;
     propose_dst = REG_T0;
-    propose_a = REG_T0;
-    propose_b = REG_T0;
     propose_immediate = 1'b0;
     immediate_value = 16'sd0;
     immediate_exponent = 12'sd0;
@@ -324,122 +390,82 @@ module solver #(
         propose_dst = REG_Q2;
         propose_immediate = 1'b1;
       end
-      STEP_CHECK_AB: begin
-        check = 1'b1;
-        propose_a = {1'b0, entry_a};
-        propose_b = {1'b0, entry_b};
-      end
-      STEP_CHECK_C: begin
-        check = 1'b1;
-        propose_a = {1'b0, entry_c};
-        propose_b = {1'b0, entry_c};
-      end
       STEP_CMUL_AB: begin
         propose = 1'b1;
         propose_op = OP_CMUL;
         propose_dst = REG_T0;
-        propose_a = {1'b0, entry_a};
-        propose_b = {1'b0, entry_b};
       end
       STEP_CMUL_C: begin
         propose = 1'b1;
         propose_op = OP_CMUL;
         propose_dst = REG_T0;
-        propose_a = REG_T0;
-        propose_b = {1'b0, entry_c};
       end
       STEP_MAG2_Q: begin
         propose = 1'b1;
         propose_op = OP_MAG2;
         propose_dst = REG_T1;
-        propose_a = REG_T0;
-        propose_b = REG_T0;
       end
       STEP_CMULC: begin
         propose = 1'b1;
         propose_op = OP_CMULC;
         propose_dst = REG_T3;
-        propose_a = {1'b0, entry};
-        propose_b = REG_T0;
       end
       STEP_NEWTON_T1: begin
         propose = 1'b1;
         propose_op = OP_NEWTON_T;
         propose_dst = REG_T2;
-        propose_a = REG_T1;
-        propose_b = REG_T1;
         propose_seed = 1'b1;
       end
       STEP_NEWTON_R1, STEP_NEWTON_R2: begin
         propose = 1'b1;
         propose_op = OP_NEWTON_R;
         propose_dst = REG_T2;
-        propose_a = REG_T2;
-        propose_b = REG_T2;
       end
       STEP_NEWTON_T2: begin
         propose = 1'b1;
         propose_op = OP_NEWTON_T;
         propose_dst = REG_T2;
-        propose_a = REG_T1;
-        propose_b = REG_T2;
       end
       STEP_RECIP_END: begin
         propose = 1'b1;
         propose_op = OP_RECIP_END;
         propose_dst = REG_T1;
-        propose_a = REG_T2;
-        propose_b = REG_T1;
       end
       STEP_SCALE_R: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T3;
-        propose_a = REG_T3;
-        propose_b = REG_T1;
         propose_shift = cube ? 2'd2 : 2'd1;
       end
       STEP_REAL_R: begin
         propose = 1'b1;
         propose_op = OP_REAL;
         propose_dst = REG_T0;
-        propose_a = REG_T3;
-        propose_b = REG_T3;
       end
       STEP_ROT_R: begin
         propose = 1'b1;
         propose_op = OP_ROT;
         propose_dst = REG_T1;
-        propose_a = REG_T3;
-        propose_b = REG_T3;
       end
       STEP_MAG2_R: begin
         propose = 1'b1;
         propose_op = OP_MAG2;
         propose_dst = REG_T2;
-        propose_a = REG_T3;
-        propose_b = REG_T3;
       end
       STEP_ADD_S0: begin
         propose = 1'b1;
         propose_op = OP_FADD;
         propose_dst = REG_S0;
-        propose_a = REG_S0;
-        propose_b = REG_T0;
       end
       STEP_ADD_S1: begin
         propose = 1'b1;
         propose_op = OP_FADD;
         propose_dst = REG_S1;
-        propose_a = REG_S1;
-        propose_b = REG_T1;
       end
       STEP_ADD_Q2: begin
         propose = 1'b1;
         propose_op = OP_FADD;
         propose_dst = REG_Q2;
-        propose_a = REG_Q2;
-        propose_b = REG_T2;
       end
       STEP_COUNT: begin
         propose = 1'b1;
@@ -464,131 +490,93 @@ module solver #(
         propose = 1'b1;
         propose_op = OP_MAG2;
         propose_dst = REG_T3;
-        propose_a = REG_T4;
-        propose_b = REG_T4;
       end
       STEP_DET: begin
         propose = 1'b1;
         propose_op = OP_FSUB;
         propose_dst = REG_T1;
-        propose_a = REG_T1;
-        propose_b = REG_T3;
       end
       STEP_A1: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T3;
-        propose_a = REG_S0;
-        propose_b = REG_T0;
       end
       STEP_A2: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T5;
-        propose_a = REG_S1;
-        propose_b = REG_T4;
       end
       STEP_B1: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T6;
-        propose_a = REG_S1;
-        propose_b = REG_T0;
       end
       STEP_B2: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T0;
-        propose_a = REG_S0;
-        propose_b = REG_T4;
       end
       STEP_DIFF_A: begin
         propose = 1'b1;
         propose_op = OP_FSUB;
         propose_dst = REG_T3;
-        propose_a = REG_T3;
-        propose_b = REG_T5;
       end
       STEP_DIFF_B: begin
         propose = 1'b1;
         propose_op = OP_FSUB;
         propose_dst = REG_T6;
-        propose_a = REG_T6;
-        propose_b = REG_T0;
       end
       STEP_CHECK_DET: begin
         check = 1'b1;
-        propose_a = REG_T1;
-        propose_b = REG_T1;
       end
       STEP_H0: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T3;
-        propose_a = REG_T3;
-        propose_b = REG_T1;
       end
       STEP_H1: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T6;
-        propose_a = REG_T6;
-        propose_b = REG_T1;
       end
       STEP_FIX0: begin
         propose = 1'b1;
         propose_op = OP_TAPFIX;
-        propose_a = REG_T3;
-        propose_b = REG_T3;
         propose_index = {term, 1'b0};
       end
       STEP_FIX1: begin
         propose = 1'b1;
         propose_op = OP_TAPFIX;
-        propose_a = REG_T6;
-        propose_b = REG_T6;
         propose_index = {term, 1'b1};
       end
       STEP_R1: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T4;
-        propose_a = REG_S0;
-        propose_b = REG_T3;
       end
       STEP_R2: begin
         propose = 1'b1;
         propose_op = OP_SCALE;
         propose_dst = REG_T5;
-        propose_a = REG_S1;
-        propose_b = REG_T6;
       end
       STEP_RES1: begin
         propose = 1'b1;
         propose_op = OP_FSUB;
         propose_dst = REG_T4;
-        propose_a = REG_Q2;
-        propose_b = REG_T4;
       end
       STEP_RES2: begin
         propose = 1'b1;
         propose_op = OP_FSUB;
         propose_dst = REG_T4;
-        propose_a = REG_T4;
-        propose_b = REG_T5;
       end
       STEP_TOTAL: begin
         propose = 1'b1;
         propose_op = OP_FADD;
         propose_dst = REG_TOTAL;
-        propose_a = REG_TOTAL;
-        propose_b = REG_T4;
       end
       STEP_RESFIX: begin
         propose = 1'b1;
         propose_op = OP_RESFIX;
-        propose_a = REG_TOTAL;
-        propose_b = REG_TOTAL;
         propose_index = 3'd6;
       end
       default: begin
@@ -606,10 +594,10 @@ module solver #(
     hazard = 1'b0;
     for (int s = 1; s <= STAGES; s++) begin
       if (pipe_valid[s] && (pipe_op[s] != OP_TAPFIX) && (pipe_op[s] != OP_RESFIX)) begin
-        if ((pipe_dst[s] == propose_a) && reads) begin
+        if ((pipe_dst[s] == read_address_a) && reads) begin
           hazard = 1'b1;
         end
-        if ((pipe_dst[s] == propose_b) && reads) begin
+        if ((pipe_dst[s] == read_address_b) && reads) begin
           hazard = 1'b1;
         end
       end
@@ -628,209 +616,224 @@ module solver #(
   end
 
   // sequencing of the solve
+  always_comb begin
+    step_next = step;
+    if (reset_q || cancel) begin
+      step_next = STEP_IDLE;
+    end else begin
+      if (advance) begin
+        case (step)
+          STEP_IDLE: begin
+            if (store_start) begin
+              step_next = STEP_STORE;
+            end else if (solve_start) begin
+              step_next = STEP_SOLVE_INIT;
+            end
+          end
+          STEP_STORE: begin
+            if ((int'(store_count) == NUM_ACCUMULATORS - 1) || (propose_dst == 5'd11)) begin
+              step_next = STEP_STORE_WAIT;
+            end
+          end
+          STEP_STORE_WAIT: begin
+            if (pipe_valid[4:1] == 4'b0000) begin
+              step_next = STEP_IDLE;
+            end
+          end
+          STEP_SOLVE_INIT: begin
+            step_next = STEP_TERM_INIT;
+          end
+          STEP_TERM_INIT: begin
+            step_next = STEP_CLEAR_S1;
+          end
+          STEP_CLEAR_S1: begin
+            step_next = STEP_CLEAR_Q2;
+          end
+          STEP_CLEAR_Q2: begin
+            step_next = STEP_SCAN;
+          end
+          STEP_SCAN: begin
+            if (scanned[9] && (scanned[11:10] == term) && !term_flag) begin
+              step_next = STEP_CHECK_AB;
+            end else if (entry == 4'd11) begin
+              step_next = STEP_TERM_START;
+            end
+          end
+          STEP_CHECK_AB: begin
+            if (bad_a || bad_b) begin
+              step_next = STEP_TERM_START;
+            end else if (cube) begin
+              step_next = STEP_CHECK_C;
+            end else begin
+              step_next = STEP_CMUL_AB;
+            end
+          end
+          STEP_CHECK_C: begin
+            if (bad_c) begin
+              step_next = STEP_TERM_START;
+            end else begin
+              step_next = STEP_CMUL_AB;
+            end
+          end
+          STEP_CMUL_AB: begin
+            step_next = cube ? STEP_CMUL_C : STEP_MAG2_Q;
+          end
+          STEP_CMUL_C: begin
+            step_next = STEP_MAG2_Q;
+          end
+          STEP_MAG2_Q: begin
+            step_next = STEP_CMULC;
+          end
+          STEP_CMULC: begin
+            step_next = STEP_NEWTON_T1;
+          end
+          STEP_NEWTON_T1: begin
+            step_next = STEP_NEWTON_R1;
+          end
+          STEP_NEWTON_R1: begin
+            step_next = STEP_NEWTON_T2;
+          end
+          STEP_NEWTON_T2: begin
+            step_next = STEP_NEWTON_R2;
+          end
+          STEP_NEWTON_R2: begin
+            step_next = STEP_RECIP_END;
+          end
+          STEP_RECIP_END: begin
+            step_next = recip_in_term ? STEP_H0 : STEP_SCALE_R;
+          end
+          STEP_SCALE_R: begin
+            step_next = STEP_REAL_R;
+          end
+          STEP_REAL_R: begin
+            step_next = STEP_ROT_R;
+          end
+          STEP_ROT_R: begin
+            step_next = STEP_MAG2_R;
+          end
+          STEP_MAG2_R: begin
+            step_next = STEP_ADD_S0;
+          end
+          STEP_ADD_S0: begin
+            step_next = STEP_ADD_S1;
+          end
+          STEP_ADD_S1: begin
+            step_next = STEP_ADD_Q2;
+          end
+          STEP_ADD_Q2: begin
+            step_next = (entry == 4'd11) ? STEP_TERM_START : STEP_SCAN;
+          end
+          STEP_TERM_START: begin
+            if (term_flag || (count == 4'd0)) begin
+              step_next = STEP_NEXT_TERM;
+            end else begin
+              step_next = STEP_COUNT;
+            end
+          end
+          STEP_COUNT: begin
+            step_next = STEP_COSINE_SUM;
+          end
+          STEP_COSINE_SUM: begin
+            step_next = STEP_COUNT_SQUARE;
+          end
+          STEP_COUNT_SQUARE: begin
+            step_next = STEP_MAG2_C;
+          end
+          STEP_MAG2_C: begin
+            step_next = STEP_DET;
+          end
+          STEP_DET: begin
+            step_next = STEP_A1;
+          end
+          STEP_A1: begin
+            step_next = STEP_A2;
+          end
+          STEP_A2: begin
+            step_next = STEP_B1;
+          end
+          STEP_B1: begin
+            step_next = STEP_B2;
+          end
+          STEP_B2: begin
+            step_next = STEP_DIFF_A;
+          end
+          STEP_DIFF_A: begin
+            step_next = STEP_DIFF_B;
+          end
+          STEP_DIFF_B: begin
+            step_next = STEP_CHECK_DET;
+          end
+          STEP_CHECK_DET: begin
+            step_next = det_rejected ? STEP_NEXT_TERM : STEP_NEWTON_T1;
+          end
+          STEP_H0: begin
+            step_next = STEP_H1;
+          end
+          STEP_H1: begin
+            step_next = STEP_FIX0;
+          end
+          STEP_FIX0: begin
+            step_next = STEP_FIX1;
+          end
+          STEP_FIX1: begin
+            step_next = STEP_R1;
+          end
+          STEP_R1: begin
+            step_next = STEP_R2;
+          end
+          STEP_R2: begin
+            step_next = STEP_RES1;
+          end
+          STEP_RES1: begin
+            step_next = STEP_RES2;
+          end
+          STEP_RES2: begin
+            step_next = STEP_TOTAL;
+          end
+          STEP_TOTAL: begin
+            step_next = STEP_NEXT_TERM;
+          end
+          STEP_NEXT_TERM: begin
+            step_next = (term == 2'd2) ? STEP_RESFIX : STEP_TERM_INIT;
+          end
+          STEP_RESFIX: begin
+            step_next = STEP_DRAIN;
+          end
+          STEP_DRAIN: begin
+            if (pipe_valid == '0) begin
+              step_next = STEP_IDLE;
+            end
+          end
+          default: begin
+            step_next = STEP_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step <= step_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q || cancel) begin
-      step <= STEP_IDLE;
       store_done <= 1'b0;
       solve_done <= 1'b0;
       operand_select <= 1'b0;
       term_error <= 3'b000;
     end else begin
-      store_done <= 1'b0;
-      solve_done <= 1'b0;
-      if (advance) begin
-        case (step)
-          STEP_IDLE: begin
-            if (store_start) begin
-              step <= STEP_STORE;
-            end else if (solve_start) begin
-              step <= STEP_SOLVE_INIT;
-              operand_select <= 1'b1;
-            end
-          end
-          STEP_STORE: begin
-            if ((int'(store_count) == NUM_ACCUMULATORS - 1) || (propose_dst == 5'd11)) begin
-              step <= STEP_STORE_WAIT;
-            end
-          end
-          STEP_STORE_WAIT: begin
-            if (!(pipe_valid[1] || pipe_valid[2] || pipe_valid[3])) begin
-              step <= STEP_IDLE;
-              store_done <= 1'b1;
-            end
-          end
-          STEP_SOLVE_INIT: begin
-            step <= STEP_TERM_INIT;
-            term_error <= 3'b000;
-          end
-          STEP_TERM_INIT: begin
-            step <= STEP_CLEAR_S1;
-          end
-          STEP_CLEAR_S1: begin
-            step <= STEP_CLEAR_Q2;
-          end
-          STEP_CLEAR_Q2: begin
-            step <= STEP_SCAN;
-          end
-          STEP_SCAN: begin
-            if (scanned[9] && (scanned[11:10] == term) && !term_flag) begin
-              step <= STEP_CHECK_AB;
-            end else if (entry == 4'd11) begin
-              step <= STEP_TERM_START;
-            end
-          end
-          STEP_CHECK_AB: begin
-            if (bad_a || bad_b) begin
-              step <= STEP_TERM_START;
-            end else if (cube) begin
-              step <= STEP_CHECK_C;
-            end else begin
-              step <= STEP_CMUL_AB;
-            end
-          end
-          STEP_CHECK_C: begin
-            if (bad_c) begin
-              step <= STEP_TERM_START;
-            end else begin
-              step <= STEP_CMUL_AB;
-            end
-          end
-          STEP_CMUL_AB: begin
-            step <= cube ? STEP_CMUL_C : STEP_MAG2_Q;
-          end
-          STEP_CMUL_C: begin
-            step <= STEP_MAG2_Q;
-          end
-          STEP_MAG2_Q: begin
-            step <= STEP_CMULC;
-          end
-          STEP_CMULC: begin
-            step <= STEP_NEWTON_T1;
-          end
-          STEP_NEWTON_T1: begin
-            step <= STEP_NEWTON_R1;
-          end
-          STEP_NEWTON_R1: begin
-            step <= STEP_NEWTON_T2;
-          end
-          STEP_NEWTON_T2: begin
-            step <= STEP_NEWTON_R2;
-          end
-          STEP_NEWTON_R2: begin
-            step <= STEP_RECIP_END;
-          end
-          STEP_RECIP_END: begin
-            step <= recip_in_term ? STEP_H0 : STEP_SCALE_R;
-          end
-          STEP_SCALE_R: begin
-            step <= STEP_REAL_R;
-          end
-          STEP_REAL_R: begin
-            step <= STEP_ROT_R;
-          end
-          STEP_ROT_R: begin
-            step <= STEP_MAG2_R;
-          end
-          STEP_MAG2_R: begin
-            step <= STEP_ADD_S0;
-          end
-          STEP_ADD_S0: begin
-            step <= STEP_ADD_S1;
-          end
-          STEP_ADD_S1: begin
-            step <= STEP_ADD_Q2;
-          end
-          STEP_ADD_Q2: begin
-            step <= (entry == 4'd11) ? STEP_TERM_START : STEP_SCAN;
-          end
-          STEP_TERM_START: begin
-            if (term_flag || (count == 4'd0)) begin
-              step <= STEP_NEXT_TERM;
-            end else begin
-              step <= STEP_COUNT;
-            end
-          end
-          STEP_COUNT: begin
-            step <= STEP_COSINE_SUM;
-          end
-          STEP_COSINE_SUM: begin
-            step <= STEP_COUNT_SQUARE;
-          end
-          STEP_COUNT_SQUARE: begin
-            step <= STEP_MAG2_C;
-          end
-          STEP_MAG2_C: begin
-            step <= STEP_DET;
-          end
-          STEP_DET: begin
-            step <= STEP_A1;
-          end
-          STEP_A1: begin
-            step <= STEP_A2;
-          end
-          STEP_A2: begin
-            step <= STEP_B1;
-          end
-          STEP_B1: begin
-            step <= STEP_B2;
-          end
-          STEP_B2: begin
-            step <= STEP_DIFF_A;
-          end
-          STEP_DIFF_A: begin
-            step <= STEP_DIFF_B;
-          end
-          STEP_DIFF_B: begin
-            step <= STEP_CHECK_DET;
-          end
-          STEP_CHECK_DET: begin
-            step <= det_rejected ? STEP_NEXT_TERM : STEP_NEWTON_T1;
-          end
-          STEP_H0: begin
-            step <= STEP_H1;
-          end
-          STEP_H1: begin
-            step <= STEP_FIX0;
-          end
-          STEP_FIX0: begin
-            step <= STEP_FIX1;
-          end
-          STEP_FIX1: begin
-            step <= STEP_R1;
-          end
-          STEP_R1: begin
-            step <= STEP_R2;
-          end
-          STEP_R2: begin
-            step <= STEP_RES1;
-          end
-          STEP_RES1: begin
-            step <= STEP_RES2;
-          end
-          STEP_RES2: begin
-            step <= STEP_TOTAL;
-          end
-          STEP_TOTAL: begin
-            step <= STEP_NEXT_TERM;
-          end
-          STEP_NEXT_TERM: begin
-            term_error[term] <= term_flag;
-            step <= (term == 2'd2) ? STEP_RESFIX : STEP_TERM_INIT;
-          end
-          STEP_RESFIX: begin
-            step <= STEP_DRAIN;
-          end
-          STEP_DRAIN: begin
-            if (pipe_valid == '0) begin
-              step <= STEP_IDLE;
-              solve_done <= 1'b1;
-              operand_select <= 1'b0;
-            end
-          end
-          default: begin
-            step <= STEP_IDLE;
-          end
-        endcase
+      store_done <= (step == STEP_STORE_WAIT) && (pipe_valid[4:1] == 4'b0000);
+      solve_done <= (step == STEP_DRAIN) && (pipe_valid == '0);
+      if ((step == STEP_IDLE) && !store_start && solve_start) begin
+        operand_select <= 1'b1;
+      end else if ((step == STEP_DRAIN) && (pipe_valid == '0)) begin
+        operand_select <= 1'b0;
+      end
+      if (step == STEP_SOLVE_INIT) begin
+        term_error <= 3'b000;
+      end else if (step == STEP_NEXT_TERM) begin
+        term_error[term] <= term_flag;
       end
     end
   end
@@ -871,7 +874,8 @@ module solver #(
 
   always_ff @(posedge clk) begin
     if (step == STEP_SCAN) begin
-      entry_frequency <= scanned[7:0];
+      entry_cosine <= scanned_cosine;
+      entry_sine <= scanned_sine;
       cube <= (scanned[11:10] == 2'd1);
       entry_a <= scanned[15:12];
       entry_b <= scanned[19:16];
@@ -921,7 +925,7 @@ module solver #(
     pipe_shift <= propose_shift;
   end
 
-  // stage 1: multiplier operands, exponent and alignment
+  // stage 1: multiplier operands, exponent, alignment difference
   always_comb begin
     case (a_x[13:10])
       4'd0: seed = 16'd31775;
@@ -993,144 +997,177 @@ module solver #(
   assign exponent_difference = exponent_a - exponent_b;
 
   always_comb begin
-    case (pipe_op[1])
-      OP_CMUL, OP_CMULC: exponent_start = exponent_a + exponent_b + 14'sd4;
-      OP_SCALE: exponent_start = exponent_a + exponent_b + 14'sd4 + ((pipe_shift == 2'd2) ? 14'sd74 : ((pipe_shift == 2'd1) ? 14'sd37 : 14'sd0));
-      OP_MAG2: exponent_start = exponent_a + exponent_a + 14'sd4;
-      OP_ROT: exponent_start = exponent_a - 14'sd11;
-      OP_RECIP_END: exponent_start = -14'sd29 - exponent_b;
-      OP_FADD, OP_FSUB: exponent_start = (exponent_difference[13] ? exponent_b : exponent_a) - 14'sd15;
+    if (pipe_op[1] == OP_TAPFIX) begin
+      fix_overflow = !exponent_a[13] && (exponent_a != 14'sd0);
+    end else if (pipe_op[1] == OP_RESFIX) begin
+      fix_overflow = exponent_a > -14'sd15;
+    end else begin
+      fix_overflow = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    difference_2 <= exponent_difference;
+    exponent_a_2 <= exponent_a;
+    exponent_b_2 <= exponent_b;
+    shift_2 <= pipe_shift;
+    magnitude_a_2 <= a_x[15] ? 17'(-a_x) : {1'b0, a_x};
+    magnitude_b_2 <= b_x[15] ? 17'(-b_x) : {1'b0, b_x};
+    negative_b_2 <= b_x[15] ^ (pipe_op[1] == OP_FSUB);
+    carry_pipe[2] <= (pipe_op[1] == OP_NEWTON_T) ? reciprocal_in : a_x;
+    overflow_pipe[2] <= fix_overflow;
+    negative_pipe[2] <= a_x[15];
+  end
+
+  always_ff @(posedge clk) begin
+    exponent_pipe[3] <= exponent_start;
+    for (int k = 4; k <= 8; k++) begin
+      exponent_pipe[k] <= exponent_pipe[k-1];
+    end
+    for (int k = 3; k <= 8; k++) begin
+      carry_pipe[k] <= carry_pipe[k-1];
+      overflow_pipe[k] <= overflow_pipe[k-1];
+      negative_pipe[k] <= negative_pipe[k-1];
+    end
+  end
+
+  // stage 2: result exponent
+  always_comb begin
+    case (pipe_op[2])
+      OP_CMUL, OP_CMULC: exponent_start = exponent_a_2 + exponent_b_2 + 14'sd4;
+      OP_SCALE: exponent_start = exponent_a_2 + exponent_b_2 + ((shift_2 == 2'd2) ? 14'sd78 : ((shift_2 == 2'd1) ? 14'sd41 : 14'sd4));
+      OP_MAG2: exponent_start = exponent_a_2 + exponent_a_2 + 14'sd4;
+      OP_ROT: exponent_start = exponent_a_2 - 14'sd11;
+      OP_RECIP_END: exponent_start = -14'sd29 - exponent_b_2;
+      OP_FADD, OP_FSUB: exponent_start = (difference_2[13] ? exponent_b_2 : exponent_a_2) - 14'sd15;
       OP_LOAD: exponent_start = 14'sd0;
-      default: exponent_start = exponent_a;
+      default: exponent_start = exponent_a_2;
     endcase
   end
 
-  // Alignment shifts of FADD, and the scaling shifts of TAPFIX and RESFIX.
+  // stage 2: alignment shifts of FADD, and the scaling shifts of TAPFIX and RESFIX
   always_comb begin
-    fix_overflow = 1'b0;
-    shift_a_full = exponent_difference[13] ? -exponent_difference : 14'sd0;
-    shift_b_full = exponent_difference[13] ? 14'sd0 : exponent_difference;
-    if (pipe_op[1] == OP_TAPFIX) begin
-      shift_a_full = -exponent_a;
-      fix_overflow = !exponent_a[13] && (exponent_a != 14'sd0);
-    end else if (pipe_op[1] == OP_RESFIX) begin
-      shift_a_full = -exponent_a - 14'sd15;
-      fix_overflow = exponent_a > -14'sd15;
+    shift_a_full = difference_2[13] ? -difference_2 : 14'sd0;
+    shift_b_full = difference_2[13] ? 14'sd0 : difference_2;
+    if (pipe_op[2] == OP_TAPFIX) begin
+      shift_a_full = -exponent_a_2;
+    end else if (pipe_op[2] == OP_RESFIX) begin
+      shift_a_full = -exponent_a_2 - 14'sd15;
     end
   end
 
   assign shift_a = (shift_a_full > 14'sd31) ? 6'd32 : shift_a_full[5:0];
   assign shift_b = (shift_b_full > 14'sd31) ? 6'd32 : shift_b_full[5:0];
-  assign magnitude_a = a_x[15] ? 17'(-a_x) : {1'b0, a_x};
-  assign magnitude_b = b_x[15] ? 17'(-b_x) : {1'b0, b_x};
 
+  // stages 3 to 5: shift, then round and sign
   float_aligner u_align_a (
     .clk       (clk),
-    .magnitude (magnitude_a),
-    .negative  (a_x[15]),
+    .magnitude (magnitude_a_2),
+    .negative  (negative_pipe[2]),
     .shift     (shift_a),
     .aligned   (aligned_a)
   );
 
   float_aligner u_align_b (
     .clk       (clk),
-    .magnitude (magnitude_b),
-    .negative  (b_x[15] ^ (pipe_op[1] == OP_FSUB)),
+    .magnitude (magnitude_b_2),
+    .negative  (negative_b_2),
     .shift     (shift_b),
     .aligned   (aligned_b)
   );
 
-  always_ff @(posedge clk) begin
-    exponent_2 <= exponent_start;
-    carry_2 <= (pipe_op[1] == OP_NEWTON_T) ? reciprocal_in : a_x;
-    overflow_2 <= fix_overflow;
-    negative_2 <= a_x[15];
-    exponent_3 <= exponent_2;
-    carry_3 <= carry_2;
-    overflow_3 <= overflow_2;
-    negative_3 <= negative_2;
-    exponent_4 <= exponent_3;
-    carry_4 <= carry_3;
-    overflow_4 <= overflow_3;
-    negative_4 <= negative_3;
-  end
-
-  // stage 4: sums of the products, or of the aligned operands
+  // Stage 5: operand select of the sum. Subtraction inverts the right operand
+  // here, and its carry-in enters the sum below the least significant bit.
   assign product_0 = product[27:0];
   assign product_1 = product[55:28];
   assign product_2 = product[83:56];
   assign product_3 = product[111:84];
-  assign selected_in_phase = accumulator_in_phase[40*pipe_index[4] +: 40];
-  assign selected_quadrature = accumulator_quadrature[40*pipe_index[4] +: 40];
+  assign selected_in_phase = accumulator_in_phase[40*pipe_index[5] +: 40];
+  assign selected_quadrature = accumulator_quadrature[40*pipe_index[5] +: 40];
 
   always_comb begin
-    sum_left = 34'(product_0);
-    sum_right = 34'sd0;
+    sum_left = 40'(carry_pipe[5]);
+    sum_right = 40'sd0;
     sum_subtract = 1'b0;
-    sum_y_left = 29'sd0;
-    sum_y_right = 29'sd0;
+    sum_y_left = 40'sd0;
+    sum_y_right = 40'sd0;
     sum_y_subtract = 1'b0;
-    case (pipe_op[4])
+    case (pipe_op[5])
       OP_CMUL: begin
-        sum_right = 34'(product_1);
+        sum_left = 40'(product_0);
+        sum_right = 40'(product_1);
         sum_subtract = 1'b1;
-        sum_y_left = 29'(product_2);
-        sum_y_right = 29'(product_3);
+        sum_y_left = 40'(product_2);
+        sum_y_right = 40'(product_3);
       end
       OP_CMULC: begin
-        sum_right = 34'(product_1);
-        sum_y_left = 29'(product_3);
-        sum_y_right = 29'(product_2);
+        sum_left = 40'(product_0);
+        sum_right = 40'(product_1);
+        sum_y_left = 40'(product_3);
+        sum_y_right = 40'(product_2);
         sum_y_subtract = 1'b1;
       end
       OP_MAG2: begin
-        sum_right = 34'(product_1);
+        sum_left = 40'(product_0);
+        sum_right = 40'(product_1);
       end
       OP_SCALE: begin
-        sum_y_left = 29'(product_3);
+        sum_left = 40'(product_0);
+        sum_y_left = 40'(product_3);
       end
       OP_ROT: begin
-        sum_right = 34'(product_1);
+        sum_left = 40'(product_0);
+        sum_right = 40'(product_1);
         sum_subtract = 1'b1;
       end
       OP_FADD, OP_FSUB: begin
-        sum_left = 34'(aligned_a);
-        sum_right = 34'(aligned_b);
+        sum_left = 40'(aligned_a);
+        sum_right = 40'(aligned_b);
       end
       OP_NEWTON_T: begin
-        sum_left = 34'sd67108864;
-        sum_right = 34'(product_0);
+        sum_left = 40'sd67108864;
+        sum_right = 40'(product_0);
         sum_subtract = 1'b1;
       end
       OP_TAPFIX, OP_RESFIX: begin
-        sum_left = 34'(aligned_a);
+        sum_left = 40'(aligned_a);
       end
       OP_NEWTON_R: begin
-        sum_left = 34'(product_0);
+        sum_left = 40'(product_0);
+      end
+      OP_LOAD: begin
+        sum_left = selected_in_phase;
+        sum_y_left = selected_quadrature;
       end
       default: begin
-        sum_left = 34'(carry_4);
       end
     endcase
   end
 
-  assign sum_x = sum_subtract ? (sum_left - sum_right) : (sum_left + sum_right);
-  assign sum_y = sum_y_subtract ? (sum_y_left - sum_y_right) : (sum_y_left + sum_y_right);
-
   always_ff @(posedge clk) begin
-    if (pipe_op[4] == OP_LOAD) begin
-      norm_x <= selected_in_phase;
-      norm_y <= selected_quadrature;
-    end else begin
-      norm_x <= 40'(sum_x);
-      norm_y <= 40'(sum_y);
-    end
-    norm_exponent <= exponent_4;
-    carry_5 <= carry_4;
-    overflow_5 <= overflow_4;
-    negative_5 <= negative_4;
+    addend_x_left <= {sum_left, sum_subtract};
+    addend_x_right <= {sum_right ^ {40{sum_subtract}}, sum_subtract};
+    addend_y_left <= {sum_y_left, sum_y_subtract};
+    addend_y_right <= {sum_y_right ^ {40{sum_y_subtract}}, sum_y_subtract};
   end
 
+  // stage 6: one addition each, carry-select above bit 20
+  assign low_x = {1'b0, addend_x_left[20:0]} + {1'b0, addend_x_right[20:0]};
+  assign low_y = {1'b0, addend_y_left[20:0]} + {1'b0, addend_y_right[20:0]};
+  assign high_x_0 = addend_x_left[40:21] + addend_x_right[40:21];
+  assign high_x_1 = addend_x_left[40:21] + addend_x_right[40:21] + 20'd1;
+  assign high_y_0 = addend_y_left[40:21] + addend_y_right[40:21];
+  assign high_y_1 = addend_y_left[40:21] + addend_y_right[40:21] + 20'd1;
+  assign sum_x = {low_x[21] ? high_x_1 : high_x_0, low_x[20:0]};
+  assign sum_y = {low_y[21] ? high_y_1 : high_y_0, low_y[20:0]};
+
+  always_ff @(posedge clk) begin
+    norm_x <= sum_x[40:1];
+    norm_y <= sum_y[40:1];
+    norm_exponent <= exponent_pipe[6];
+  end
+
+  // stages 7 to 10
   normalizer u_normalizer (
     .clk           (clk),
     .real_in       (norm_x),
@@ -1141,9 +1178,9 @@ module solver #(
     .exponent_out  (result_e)
   );
 
-  // stages 5 and 6: rounding, then limits, of the fixed-point results
+  // stages 7 and 8: rounding, then limits, of the fixed-point results
   always_comb begin
-    case (pipe_op[5])
+    case (pipe_op[7])
       OP_NEWTON_T: raw_rounded = (norm_x[33:0] + 34'sd16384 - 34'(norm_x[39])) >>> 15;
       OP_NEWTON_R: raw_rounded = (norm_x[33:0] + 34'sd512 - 34'(norm_x[39])) >>> 10;
       default: raw_rounded = norm_x[33:0];
@@ -1151,48 +1188,45 @@ module solver #(
   end
 
   always_ff @(posedge clk) begin
-    raw_rounded_6 <= raw_rounded;
-    carry_6 <= carry_5;
-    overflow_6 <= overflow_5;
-    negative_6 <= negative_5;
+    raw_rounded_8 <= raw_rounded;
   end
 
   always_comb begin
-    case (pipe_op[6])
-      OP_NEWTON_T: raw_clamped = (raw_rounded_6 > 34'sd2047) ? 34'sd2047 : ((raw_rounded_6 < -34'sd2048) ? -34'sd2048 : raw_rounded_6);
-      OP_TAPFIX: raw_clamped = (raw_rounded_6 > 34'sd32767) ? 34'sd32767 : ((raw_rounded_6 < -34'sd32768) ? -34'sd32768 : raw_rounded_6);
-      default: raw_clamped = (raw_rounded_6 > 34'sd32767) ? 34'sd32767 : ((raw_rounded_6 < 34'sd0) ? 34'sd0 : raw_rounded_6);
+    case (pipe_op[8])
+      OP_NEWTON_T: raw_clamped = (raw_rounded_8 > 34'sd2047) ? 34'sd2047 : ((raw_rounded_8 < -34'sd2048) ? -34'sd2048 : raw_rounded_8);
+      OP_TAPFIX: raw_clamped = (raw_rounded_8 > 34'sd32767) ? 34'sd32767 : ((raw_rounded_8 < -34'sd32768) ? -34'sd32768 : raw_rounded_8);
+      default: raw_clamped = (raw_rounded_8 > 34'sd32767) ? 34'sd32767 : ((raw_rounded_8 < 34'sd0) ? 34'sd0 : raw_rounded_8);
     endcase
   end
 
   // a scaling shift past the top saturates in the direction of the sign
   always_comb begin
-    if (overflow_6 && (pipe_op[6] == OP_TAPFIX)) begin
-      raw_value = negative_6 ? -16'sd32768 : 16'sd32767;
-    end else if (overflow_6 && (pipe_op[6] == OP_RESFIX)) begin
-      raw_value = negative_6 ? 16'sd0 : 16'sd32767;
+    if (overflow_pipe[8] && (pipe_op[8] == OP_TAPFIX)) begin
+      raw_value = negative_pipe[8] ? -16'sd32768 : 16'sd32767;
+    end else if (overflow_pipe[8] && (pipe_op[8] == OP_RESFIX)) begin
+      raw_value = negative_pipe[8] ? 16'sd0 : 16'sd32767;
     end else begin
       raw_value = raw_clamped[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pipe_op[6] == OP_NEWTON_T) begin
-      raw_x_7 <= carry_6;
-      raw_y_7 <= raw_value;
+    if (pipe_op[8] == OP_NEWTON_T) begin
+      raw_x_9 <= carry_pipe[8];
+      raw_y_9 <= raw_value;
     end else begin
-      raw_x_7 <= raw_value;
-      raw_y_7 <= 16'sd0;
+      raw_x_9 <= raw_value;
+      raw_y_9 <= 16'sd0;
     end
-    raw_x_8 <= raw_x_7;
-    raw_y_8 <= raw_y_7;
+    raw_x_10 <= raw_x_9;
+    raw_y_10 <= raw_y_9;
   end
 
   // write back; results are cleared at the start of every solve
   always_ff @(posedge clk) begin
     if (pipe_valid[STAGES] && (pipe_op[STAGES] != OP_TAPFIX) && (pipe_op[STAGES] != OP_RESFIX)) begin
       if ((pipe_op[STAGES] == OP_NEWTON_T) || (pipe_op[STAGES] == OP_NEWTON_R)) begin
-        register_file[pipe_dst[STAGES]] <= {raw_x_8, raw_y_8, 12'd0};
+        register_file[pipe_dst[STAGES]] <= {raw_x_10, raw_y_10, 12'd0};
       end else begin
         register_file[pipe_dst[STAGES]] <= {result_x, result_y, result_e};
       end
@@ -1205,7 +1239,7 @@ module solver #(
         fixed[i] <= 16'd0;
       end
     end else if (pipe_valid[STAGES] && ((pipe_op[STAGES] == OP_TAPFIX) || (pipe_op[STAGES] == OP_RESFIX))) begin
-      fixed[pipe_index[STAGES]] <= raw_x_8;
+      fixed[pipe_index[STAGES]] <= raw_x_10;
     end
   end
 
