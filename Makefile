@@ -1,0 +1,76 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK ?= build/ladysmith_lin
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+export FLOW_HOME
+
+DESIGN_CONFIG = $(CURDIR)/flow/config.mk
+RESULTS = $(WORK)/results/asap7/ladysmith_lin/base
+STAMPS = $(WORK)/stamps
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add to it.
+# DFFHQx4 has no scan twin and must stay out of the netlist, and RVT is loaded only
+# for the RTL clock gate and the SDC's port driver.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
+	RTL_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE)"
+
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
+FLOORPLAN_INPUTS = flow/outline.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-fault signoff-early clean FORCE
+all: place
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# stage stamps
+# A stamp is rewritten only when the hash of its stage's inputs changes, so a stage
+# reruns on a change of content and never on a newer date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(DONT_USE))
+
+$(STAMPS)/floorplan.hash: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/place.hash: FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+# stages
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.hash
+	$(ORFS) do-place
+
+# own checks
+CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_DB=$(abspath $<) $(CHECK) RUN_LOG_NAME_STEM=check_floorplan
+
+# The same check on a copy with one capture SRAM moved off its row must fail.
+check-floorplan-fault: $(RESULTS)/3_place.odb
+	@if CHECK_DB=$(abspath $<) CHECK_FAULT=move_macro $(CHECK) RUN_LOG_NAME_STEM=check_floorplan_fault; then \
+		echo "check_floorplan passed a moved macro"; exit 1; \
+	else echo "check_floorplan failed on the moved macro, as it must"; fi
+
+signoff-early: $(RESULTS)/3_place.odb
+	signoff run signoff/ladysmith_lin.toml --early $< --out build/signoff_early
+
+clean:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
