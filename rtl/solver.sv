@@ -107,7 +107,7 @@ module solver #(
   localparam logic [5:0] STEP_RESFIX = 6'd49;
   localparam logic [5:0] STEP_DRAIN = 6'd50;
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 9;
 
   logic                     reset_q;
 
@@ -213,6 +213,8 @@ module solver #(
   // stage 5
   logic signed [31:0]       aligned_a;
   logic signed [31:0]       aligned_b;
+  logic                     round_a;
+  logic                     round_b;
   logic signed [27:0]       product_0;
   logic signed [27:0]       product_1;
   logic signed [27:0]       product_2;
@@ -222,6 +224,7 @@ module solver #(
   logic signed [39:0]       sum_left;
   logic signed [39:0]       sum_right;
   logic                     sum_subtract;
+  logic                     sum_carry;
   logic signed [39:0]       sum_y_left;
   logic signed [39:0]       sum_y_right;
   logic                     sum_y_subtract;
@@ -233,14 +236,16 @@ module solver #(
   logic [40:0]              addend_y_right;
   logic [21:0]              low_x;
   logic [21:0]              low_y;
+
+  // stage 7 onwards
+  logic [20:0]              low_x_7;
+  logic [20:0]              low_y_7;
   logic [19:0]              high_x_0;
   logic [19:0]              high_x_1;
   logic [19:0]              high_y_0;
   logic [19:0]              high_y_1;
   logic [40:0]              sum_x;
   logic [40:0]              sum_y;
-
-  // stage 7 onwards
   logic signed [39:0]       norm_x;
   logic signed [39:0]       norm_y;
   logic signed [13:0]       norm_exponent;
@@ -250,11 +255,13 @@ module solver #(
   logic signed [15:0]       raw_value;
   logic signed [15:0]       raw_x_9;
   logic signed [15:0]       raw_y_9;
-  logic signed [15:0]       raw_x_10;
-  logic signed [15:0]       raw_y_10;
   logic signed [15:0]       result_x;
   logic signed [15:0]       result_y;
   logic signed [11:0]       result_e;
+  logic [43:0]              write_value;
+  logic                     writes_back;
+  logic                     forward_a;
+  logic                     forward_b;
   logic [15:0]              fixed [7];
 
   always_ff @(posedge clk) begin
@@ -586,14 +593,16 @@ module solver #(
   end
 
   // An operand is read at issue, so it waits until no operation in flight
-  // still writes it. Every operation takes the same number of stages, which
-  // keeps writes in issue order.
+  // still writes it, except the one in the last stage, whose result is
+  // forwarded. Every operation takes the same number of stages, which keeps
+  // writes in issue order. The determinant check reads the register itself
+  // and gets no forwarding.
   assign reads = check || (propose && !propose_immediate && (propose_op != OP_LOAD));
 
   always_comb begin
     hazard = 1'b0;
     for (int s = 1; s <= STAGES; s++) begin
-      if (pipe_valid[s] && (pipe_op[s] != OP_TAPFIX) && (pipe_op[s] != OP_RESFIX)) begin
+      if (pipe_valid[s] && (pipe_op[s] != OP_TAPFIX) && (pipe_op[s] != OP_RESFIX) && ((s < STAGES) || check)) begin
         if ((pipe_dst[s] == read_address_a) && reads) begin
           hazard = 1'b1;
         end
@@ -603,6 +612,9 @@ module solver #(
       end
     end
   end
+
+  assign forward_a = writes_back && (pipe_dst[STAGES] == read_address_a);
+  assign forward_b = writes_back && (pipe_dst[STAGES] == read_address_b);
 
   assign issue = propose && !hazard;
   assign count_square = {4'd0, count} * {4'd0, count};
@@ -911,14 +923,24 @@ module solver #(
       a_x <= immediate_value;
       a_y <= 16'sd0;
       a_e <= immediate_exponent;
+    end else if (forward_a) begin
+      a_x <= write_value[43:28];
+      a_y <= write_value[27:12];
+      a_e <= write_value[11:0];
     end else begin
       a_x <= read_a[43:28];
       a_y <= read_a[27:12];
       a_e <= read_a[11:0];
     end
-    b_x <= read_b[43:28];
-    b_y <= read_b[27:12];
-    b_e <= read_b[11:0];
+    if (forward_b) begin
+      b_x <= write_value[43:28];
+      b_y <= write_value[27:12];
+      b_e <= write_value[11:0];
+    end else begin
+      b_x <= read_b[43:28];
+      b_y <= read_b[27:12];
+      b_e <= read_b[11:0];
+    end
     rotate_cosine <= entry_cosine;
     rotate_sine <= entry_sine;
     pipe_seed <= propose_seed;
@@ -1065,7 +1087,8 @@ module solver #(
     .magnitude (magnitude_a_2),
     .negative  (negative_pipe[2]),
     .shift     (shift_a),
-    .aligned   (aligned_a)
+    .aligned   (aligned_a),
+    .round     (round_a)
   );
 
   float_aligner u_align_b (
@@ -1073,11 +1096,13 @@ module solver #(
     .magnitude (magnitude_b_2),
     .negative  (negative_b_2),
     .shift     (shift_b),
-    .aligned   (aligned_b)
+    .aligned   (aligned_b),
+    .round     (round_b)
   );
 
   // Stage 5: operand select of the sum. Subtraction inverts the right operand
-  // here, and its carry-in enters the sum below the least significant bit.
+  // here, and its carry-in, or the rounding increment of an aligned operand,
+  // enters the sum below the least significant bit.
   assign product_0 = product[27:0];
   assign product_1 = product[55:28];
   assign product_2 = product[83:56];
@@ -1089,6 +1114,7 @@ module solver #(
     sum_left = 40'(carry_pipe[5]);
     sum_right = 40'sd0;
     sum_subtract = 1'b0;
+    sum_carry = 1'b0;
     sum_y_left = 40'sd0;
     sum_y_right = 40'sd0;
     sum_y_subtract = 1'b0;
@@ -1123,6 +1149,7 @@ module solver #(
       OP_FADD, OP_FSUB: begin
         sum_left = 40'(aligned_a);
         sum_right = 40'(aligned_b);
+        sum_carry = round_a || round_b;
       end
       OP_NEWTON_T: begin
         sum_left = 40'sd67108864;
@@ -1131,6 +1158,7 @@ module solver #(
       end
       OP_TAPFIX, OP_RESFIX: begin
         sum_left = 40'(aligned_a);
+        sum_carry = round_a;
       end
       OP_NEWTON_R: begin
         sum_left = 40'(product_0);
@@ -1145,29 +1173,34 @@ module solver #(
   end
 
   always_ff @(posedge clk) begin
-    addend_x_left <= {sum_left, sum_subtract};
-    addend_x_right <= {sum_right ^ {40{sum_subtract}}, sum_subtract};
+    addend_x_left <= {sum_left, sum_subtract || sum_carry};
+    addend_x_right <= {sum_right ^ {40{sum_subtract}}, sum_subtract || sum_carry};
     addend_y_left <= {sum_y_left, sum_y_subtract};
     addend_y_right <= {sum_y_right ^ {40{sum_y_subtract}}, sum_y_subtract};
   end
 
-  // stage 6: one addition each, carry-select above bit 20
+  // Stages 6 and 7: carry-select sum, split at bit 20. Both upper sums are
+  // registered and the carry selects between them after the register, so the
+  // carry never runs through all 41 bits in one cycle.
   assign low_x = {1'b0, addend_x_left[20:0]} + {1'b0, addend_x_right[20:0]};
   assign low_y = {1'b0, addend_y_left[20:0]} + {1'b0, addend_y_right[20:0]};
-  assign high_x_0 = addend_x_left[40:21] + addend_x_right[40:21];
-  assign high_x_1 = addend_x_left[40:21] + addend_x_right[40:21] + 20'd1;
-  assign high_y_0 = addend_y_left[40:21] + addend_y_right[40:21];
-  assign high_y_1 = addend_y_left[40:21] + addend_y_right[40:21] + 20'd1;
-  assign sum_x = {low_x[21] ? high_x_1 : high_x_0, low_x[20:0]};
-  assign sum_y = {low_y[21] ? high_y_1 : high_y_0, low_y[20:0]};
 
   always_ff @(posedge clk) begin
-    norm_x <= sum_x[40:1];
-    norm_y <= sum_y[40:1];
+    low_x_7 <= low_x[21:1];
+    low_y_7 <= low_y[21:1];
+    high_x_0 <= addend_x_left[40:21] + addend_x_right[40:21];
+    high_x_1 <= addend_x_left[40:21] + addend_x_right[40:21] + 20'd1;
+    high_y_0 <= addend_y_left[40:21] + addend_y_right[40:21];
+    high_y_1 <= addend_y_left[40:21] + addend_y_right[40:21] + 20'd1;
     norm_exponent <= exponent_pipe[6];
   end
 
-  // stages 7 to 10
+  assign sum_x = {low_x_7[20] ? high_x_1 : high_x_0, low_x_7[19:0], 1'b0};
+  assign sum_y = {low_y_7[20] ? high_y_1 : high_y_0, low_y_7[19:0], 1'b0};
+  assign norm_x = sum_x[40:1];
+  assign norm_y = sum_y[40:1];
+
+  // stages 7 to 9
   normalizer u_normalizer (
     .clk           (clk),
     .real_in       (norm_x),
@@ -1218,18 +1251,22 @@ module solver #(
       raw_x_9 <= raw_value;
       raw_y_9 <= 16'sd0;
     end
-    raw_x_10 <= raw_x_9;
-    raw_y_10 <= raw_y_9;
   end
 
   // write back; results are cleared at the start of every solve
+  assign writes_back = pipe_valid[STAGES] && (pipe_op[STAGES] != OP_TAPFIX) && (pipe_op[STAGES] != OP_RESFIX);
+
+  always_comb begin
+    if ((pipe_op[STAGES] == OP_NEWTON_T) || (pipe_op[STAGES] == OP_NEWTON_R)) begin
+      write_value = {raw_x_9, raw_y_9, 12'd0};
+    end else begin
+      write_value = {result_x, result_y, result_e};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (pipe_valid[STAGES] && (pipe_op[STAGES] != OP_TAPFIX) && (pipe_op[STAGES] != OP_RESFIX)) begin
-      if ((pipe_op[STAGES] == OP_NEWTON_T) || (pipe_op[STAGES] == OP_NEWTON_R)) begin
-        register_file[pipe_dst[STAGES]] <= {raw_x_10, raw_y_10, 12'd0};
-      end else begin
-        register_file[pipe_dst[STAGES]] <= {result_x, result_y, result_e};
-      end
+    if (writes_back) begin
+      register_file[pipe_dst[STAGES]] <= write_value;
     end
   end
 
@@ -1239,7 +1276,7 @@ module solver #(
         fixed[i] <= 16'd0;
       end
     end else if (pipe_valid[STAGES] && ((pipe_op[STAGES] == OP_TAPFIX) || (pipe_op[STAGES] == OP_RESFIX))) begin
-      fixed[pipe_index[STAGES]] <= raw_x_10;
+      fixed[pipe_index[STAGES]] <= raw_x_9;
     end
   end
 
