@@ -180,8 +180,8 @@ module solver #(
   logic signed [11:0]       rotate_sine;
 
   logic signed [15:0]       seed;
-  logic signed [15:0]       round_x_in;
-  logic signed [15:0]       round_y_in;
+  logic signed [11:0]       seed_rounded;
+  logic signed [11:0]       rounded_x;
   logic signed [11:0]       round_x;
   logic signed [11:0]       round_y;
   logic signed [15:0]       reciprocal_in;
@@ -287,16 +287,24 @@ module solver #(
 
   // Register reads as and-or trees. Port a never reads T5 and port b never
   // reads S0, S1, Q2 or TOTAL, except as the unused second operand of a unary
-  // operation.
+  // operation. Only the phasors, T0, T2 and T3 ever hold a nonzero y, so the
+  // other rows read y as zero and keep no flops for it.
+  function automatic logic [43:0] row_mask(input int row);
+    if ((row < 12) || (5'(row) == REG_T0) || (5'(row) == REG_T2) || (5'(row) == REG_T3)) begin
+      return '1;
+    end
+    return {16'hffff, 16'h0000, 12'hfff};
+  endfunction
+
   always_comb begin
     read_a = '0;
     read_b = '0;
     for (int r = 0; r < 23; r++) begin
       if (5'(r) != REG_T5) begin
-        read_a = read_a | (register_file[r] & {44{read_address_a == 5'(r)}});
+        read_a = read_a | (register_file[r] & row_mask(r) & {44{read_address_a == 5'(r)}});
       end
       if ((r < 12) || (5'(r) >= REG_T0)) begin
-        read_b = read_b | (register_file[r] & {44{read_address_b == 5'(r)}});
+        read_b = read_b | (register_file[r] & row_mask(r) & {44{read_address_b == 5'(r)}});
       end
     end
   end
@@ -969,30 +977,43 @@ module solver #(
     endcase
   end
 
-  assign reciprocal_in = pipe_seed ? seed : b_x;
-
+  // B12 of each seed, so the seed does not pass through the rounding adder
   always_comb begin
-    if (pipe_op[1] == OP_MAG2) begin
-      round_x_in = a_x;
-      round_y_in = a_y;
-    end else if (pipe_op[1] == OP_NEWTON_T) begin
-      round_x_in = reciprocal_in;
-      round_y_in = b_y;
-    end else begin
-      round_x_in = b_x;
-      round_y_in = b_y;
-    end
+    case (a_x[13:10])
+      4'd0: seed_rounded = 12'd1986;
+      4'd1: seed_rounded = 12'd1872;
+      4'd2: seed_rounded = 12'd1771;
+      4'd3: seed_rounded = 12'd1680;
+      4'd4: seed_rounded = 12'd1598;
+      4'd5: seed_rounded = 12'd1524;
+      4'd6: seed_rounded = 12'd1456;
+      4'd7: seed_rounded = 12'd1394;
+      4'd8: seed_rounded = 12'd1338;
+      4'd9: seed_rounded = 12'd1285;
+      4'd10: seed_rounded = 12'd1237;
+      4'd11: seed_rounded = 12'd1192;
+      4'd12: seed_rounded = 12'd1150;
+      4'd13: seed_rounded = 12'd1111;
+      4'd14: seed_rounded = 12'd1074;
+      default: seed_rounded = 12'd1040;
+    endcase
   end
 
+  assign reciprocal_in = pipe_seed ? seed : b_x;
+
+  // Both ports read the same register for MAG2, so the rounded operand is
+  // always taken from port b.
   operand_round u_round_x (
-    .value   (round_x_in),
-    .rounded (round_x)
+    .value   (b_x),
+    .rounded (rounded_x)
   );
 
   operand_round u_round_y (
-    .value   (round_y_in),
+    .value   (b_y),
     .rounded (round_y)
   );
+
+  assign round_x = pipe_seed ? seed_rounded : rounded_x;
 
   always_ff @(posedge clk) begin
     operand_a <= {a_y, a_x, a_y, a_x};
