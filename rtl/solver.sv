@@ -114,6 +114,7 @@ module solver #(
   // control state
   logic [5:0]               step;
   logic [5:0]               step_next;
+  logic [5:0]               step_advanced;
   logic [1:0]               term;
   logic [3:0]               entry;
   logic [2:0]               store_count;
@@ -282,7 +283,11 @@ module solver #(
   );
 
   always_ff @(posedge clk) begin
-    {read_address_a, read_address_b} <= operand_addresses(step_next, entry_a, entry_b, entry_c, entry);
+    if (advance) begin
+      {read_address_a, read_address_b} <= operand_addresses(step_advanced, entry_a, entry_b, entry_c, entry);
+    end else begin
+      {read_address_a, read_address_b} <= operand_addresses(step, entry_a, entry_b, entry_c, entry);
+    end
   end
 
   // Register reads as and-or trees. Port a never reads T5 and port b never
@@ -637,198 +642,204 @@ module solver #(
 
   // sequencing of the solve
   always_comb begin
-    step_next = step;
+    step_advanced = step;
+    case (step)
+      STEP_IDLE: begin
+        if (store_start) begin
+          step_advanced = STEP_STORE;
+        end else if (solve_start) begin
+          step_advanced = STEP_SOLVE_INIT;
+        end
+      end
+      STEP_STORE: begin
+        if ((int'(store_count) == NUM_ACCUMULATORS - 1) || (propose_dst == 5'd11)) begin
+          step_advanced = STEP_STORE_WAIT;
+        end
+      end
+      STEP_STORE_WAIT: begin
+        if (pipe_valid[4:1] == 4'b0000) begin
+          step_advanced = STEP_IDLE;
+        end
+      end
+      STEP_SOLVE_INIT: begin
+        step_advanced = STEP_TERM_INIT;
+      end
+      STEP_TERM_INIT: begin
+        step_advanced = STEP_CLEAR_S1;
+      end
+      STEP_CLEAR_S1: begin
+        step_advanced = STEP_CLEAR_Q2;
+      end
+      STEP_CLEAR_Q2: begin
+        step_advanced = STEP_SCAN;
+      end
+      STEP_SCAN: begin
+        if (scanned[9] && (scanned[11:10] == term) && !term_flag) begin
+          step_advanced = STEP_CHECK_AB;
+        end else if (entry == 4'd11) begin
+          step_advanced = STEP_TERM_START;
+        end
+      end
+      STEP_CHECK_AB: begin
+        if (bad_a || bad_b) begin
+          step_advanced = STEP_TERM_START;
+        end else if (cube) begin
+          step_advanced = STEP_CHECK_C;
+        end else begin
+          step_advanced = STEP_CMUL_AB;
+        end
+      end
+      STEP_CHECK_C: begin
+        if (bad_c) begin
+          step_advanced = STEP_TERM_START;
+        end else begin
+          step_advanced = STEP_CMUL_AB;
+        end
+      end
+      STEP_CMUL_AB: begin
+        step_advanced = cube ? STEP_CMUL_C : STEP_MAG2_Q;
+      end
+      STEP_CMUL_C: begin
+        step_advanced = STEP_MAG2_Q;
+      end
+      STEP_MAG2_Q: begin
+        step_advanced = STEP_CMULC;
+      end
+      STEP_CMULC: begin
+        step_advanced = STEP_NEWTON_T1;
+      end
+      STEP_NEWTON_T1: begin
+        step_advanced = STEP_NEWTON_R1;
+      end
+      STEP_NEWTON_R1: begin
+        step_advanced = STEP_NEWTON_T2;
+      end
+      STEP_NEWTON_T2: begin
+        step_advanced = STEP_NEWTON_R2;
+      end
+      STEP_NEWTON_R2: begin
+        step_advanced = STEP_RECIP_END;
+      end
+      STEP_RECIP_END: begin
+        step_advanced = recip_in_term ? STEP_H0 : STEP_SCALE_R;
+      end
+      STEP_SCALE_R: begin
+        step_advanced = STEP_REAL_R;
+      end
+      STEP_REAL_R: begin
+        step_advanced = STEP_ROT_R;
+      end
+      STEP_ROT_R: begin
+        step_advanced = STEP_MAG2_R;
+      end
+      STEP_MAG2_R: begin
+        step_advanced = STEP_ADD_S0;
+      end
+      STEP_ADD_S0: begin
+        step_advanced = STEP_ADD_S1;
+      end
+      STEP_ADD_S1: begin
+        step_advanced = STEP_ADD_Q2;
+      end
+      STEP_ADD_Q2: begin
+        step_advanced = (entry == 4'd11) ? STEP_TERM_START : STEP_SCAN;
+      end
+      STEP_TERM_START: begin
+        if (term_flag || (count == 4'd0)) begin
+          step_advanced = STEP_NEXT_TERM;
+        end else begin
+          step_advanced = STEP_COUNT;
+        end
+      end
+      STEP_COUNT: begin
+        step_advanced = STEP_COSINE_SUM;
+      end
+      STEP_COSINE_SUM: begin
+        step_advanced = STEP_COUNT_SQUARE;
+      end
+      STEP_COUNT_SQUARE: begin
+        step_advanced = STEP_MAG2_C;
+      end
+      STEP_MAG2_C: begin
+        step_advanced = STEP_DET;
+      end
+      STEP_DET: begin
+        step_advanced = STEP_A1;
+      end
+      STEP_A1: begin
+        step_advanced = STEP_A2;
+      end
+      STEP_A2: begin
+        step_advanced = STEP_B1;
+      end
+      STEP_B1: begin
+        step_advanced = STEP_B2;
+      end
+      STEP_B2: begin
+        step_advanced = STEP_DIFF_A;
+      end
+      STEP_DIFF_A: begin
+        step_advanced = STEP_DIFF_B;
+      end
+      STEP_DIFF_B: begin
+        step_advanced = STEP_CHECK_DET;
+      end
+      STEP_CHECK_DET: begin
+        step_advanced = det_rejected ? STEP_NEXT_TERM : STEP_NEWTON_T1;
+      end
+      STEP_H0: begin
+        step_advanced = STEP_H1;
+      end
+      STEP_H1: begin
+        step_advanced = STEP_FIX0;
+      end
+      STEP_FIX0: begin
+        step_advanced = STEP_FIX1;
+      end
+      STEP_FIX1: begin
+        step_advanced = STEP_R1;
+      end
+      STEP_R1: begin
+        step_advanced = STEP_R2;
+      end
+      STEP_R2: begin
+        step_advanced = STEP_RES1;
+      end
+      STEP_RES1: begin
+        step_advanced = STEP_RES2;
+      end
+      STEP_RES2: begin
+        step_advanced = STEP_TOTAL;
+      end
+      STEP_TOTAL: begin
+        step_advanced = STEP_NEXT_TERM;
+      end
+      STEP_NEXT_TERM: begin
+        step_advanced = (term == 2'd2) ? STEP_RESFIX : STEP_TERM_INIT;
+      end
+      STEP_RESFIX: begin
+        step_advanced = STEP_DRAIN;
+      end
+      STEP_DRAIN: begin
+        if (pipe_valid == '0) begin
+          step_advanced = STEP_IDLE;
+        end
+      end
+      default: begin
+        step_advanced = STEP_IDLE;
+      end
+    endcase
+  end
+
+  // The hazard decides only the final select, so it does not run through the
+  // step decode.
+  always_comb begin
     if (reset_q || cancel) begin
       step_next = STEP_IDLE;
+    end else if (advance) begin
+      step_next = step_advanced;
     end else begin
-      if (advance) begin
-        case (step)
-          STEP_IDLE: begin
-            if (store_start) begin
-              step_next = STEP_STORE;
-            end else if (solve_start) begin
-              step_next = STEP_SOLVE_INIT;
-            end
-          end
-          STEP_STORE: begin
-            if ((int'(store_count) == NUM_ACCUMULATORS - 1) || (propose_dst == 5'd11)) begin
-              step_next = STEP_STORE_WAIT;
-            end
-          end
-          STEP_STORE_WAIT: begin
-            if (pipe_valid[4:1] == 4'b0000) begin
-              step_next = STEP_IDLE;
-            end
-          end
-          STEP_SOLVE_INIT: begin
-            step_next = STEP_TERM_INIT;
-          end
-          STEP_TERM_INIT: begin
-            step_next = STEP_CLEAR_S1;
-          end
-          STEP_CLEAR_S1: begin
-            step_next = STEP_CLEAR_Q2;
-          end
-          STEP_CLEAR_Q2: begin
-            step_next = STEP_SCAN;
-          end
-          STEP_SCAN: begin
-            if (scanned[9] && (scanned[11:10] == term) && !term_flag) begin
-              step_next = STEP_CHECK_AB;
-            end else if (entry == 4'd11) begin
-              step_next = STEP_TERM_START;
-            end
-          end
-          STEP_CHECK_AB: begin
-            if (bad_a || bad_b) begin
-              step_next = STEP_TERM_START;
-            end else if (cube) begin
-              step_next = STEP_CHECK_C;
-            end else begin
-              step_next = STEP_CMUL_AB;
-            end
-          end
-          STEP_CHECK_C: begin
-            if (bad_c) begin
-              step_next = STEP_TERM_START;
-            end else begin
-              step_next = STEP_CMUL_AB;
-            end
-          end
-          STEP_CMUL_AB: begin
-            step_next = cube ? STEP_CMUL_C : STEP_MAG2_Q;
-          end
-          STEP_CMUL_C: begin
-            step_next = STEP_MAG2_Q;
-          end
-          STEP_MAG2_Q: begin
-            step_next = STEP_CMULC;
-          end
-          STEP_CMULC: begin
-            step_next = STEP_NEWTON_T1;
-          end
-          STEP_NEWTON_T1: begin
-            step_next = STEP_NEWTON_R1;
-          end
-          STEP_NEWTON_R1: begin
-            step_next = STEP_NEWTON_T2;
-          end
-          STEP_NEWTON_T2: begin
-            step_next = STEP_NEWTON_R2;
-          end
-          STEP_NEWTON_R2: begin
-            step_next = STEP_RECIP_END;
-          end
-          STEP_RECIP_END: begin
-            step_next = recip_in_term ? STEP_H0 : STEP_SCALE_R;
-          end
-          STEP_SCALE_R: begin
-            step_next = STEP_REAL_R;
-          end
-          STEP_REAL_R: begin
-            step_next = STEP_ROT_R;
-          end
-          STEP_ROT_R: begin
-            step_next = STEP_MAG2_R;
-          end
-          STEP_MAG2_R: begin
-            step_next = STEP_ADD_S0;
-          end
-          STEP_ADD_S0: begin
-            step_next = STEP_ADD_S1;
-          end
-          STEP_ADD_S1: begin
-            step_next = STEP_ADD_Q2;
-          end
-          STEP_ADD_Q2: begin
-            step_next = (entry == 4'd11) ? STEP_TERM_START : STEP_SCAN;
-          end
-          STEP_TERM_START: begin
-            if (term_flag || (count == 4'd0)) begin
-              step_next = STEP_NEXT_TERM;
-            end else begin
-              step_next = STEP_COUNT;
-            end
-          end
-          STEP_COUNT: begin
-            step_next = STEP_COSINE_SUM;
-          end
-          STEP_COSINE_SUM: begin
-            step_next = STEP_COUNT_SQUARE;
-          end
-          STEP_COUNT_SQUARE: begin
-            step_next = STEP_MAG2_C;
-          end
-          STEP_MAG2_C: begin
-            step_next = STEP_DET;
-          end
-          STEP_DET: begin
-            step_next = STEP_A1;
-          end
-          STEP_A1: begin
-            step_next = STEP_A2;
-          end
-          STEP_A2: begin
-            step_next = STEP_B1;
-          end
-          STEP_B1: begin
-            step_next = STEP_B2;
-          end
-          STEP_B2: begin
-            step_next = STEP_DIFF_A;
-          end
-          STEP_DIFF_A: begin
-            step_next = STEP_DIFF_B;
-          end
-          STEP_DIFF_B: begin
-            step_next = STEP_CHECK_DET;
-          end
-          STEP_CHECK_DET: begin
-            step_next = det_rejected ? STEP_NEXT_TERM : STEP_NEWTON_T1;
-          end
-          STEP_H0: begin
-            step_next = STEP_H1;
-          end
-          STEP_H1: begin
-            step_next = STEP_FIX0;
-          end
-          STEP_FIX0: begin
-            step_next = STEP_FIX1;
-          end
-          STEP_FIX1: begin
-            step_next = STEP_R1;
-          end
-          STEP_R1: begin
-            step_next = STEP_R2;
-          end
-          STEP_R2: begin
-            step_next = STEP_RES1;
-          end
-          STEP_RES1: begin
-            step_next = STEP_RES2;
-          end
-          STEP_RES2: begin
-            step_next = STEP_TOTAL;
-          end
-          STEP_TOTAL: begin
-            step_next = STEP_NEXT_TERM;
-          end
-          STEP_NEXT_TERM: begin
-            step_next = (term == 2'd2) ? STEP_RESFIX : STEP_TERM_INIT;
-          end
-          STEP_RESFIX: begin
-            step_next = STEP_DRAIN;
-          end
-          STEP_DRAIN: begin
-            if (pipe_valid == '0) begin
-              step_next = STEP_IDLE;
-            end
-          end
-          default: begin
-            step_next = STEP_IDLE;
-          end
-        endcase
-      end
+      step_next = step;
     end
   end
 
