@@ -182,7 +182,7 @@ def main():
     # workload calibration, also the repeated one of the collision and reset runs
     own_tones = [(0.35, TONE_A, 0.7), (0.3, TONE_B, -1.9)]
     neighbor_tones = [(0.3, TONE_G, 2.4), (0.28, TONE_H, -0.4)]
-    workload_taps = [3100, -1450, 1300, 600, -2600, 1200]
+    workload_taps = [1550, -725, 650, 300, -1300, 600]
     own, neighbor = tone_burst(own_tones, neighbor_tones, workload_taps)
     result = calibration_case("workload", own, neighbor, 0x5A17, note="workload calibration")
     assert term_error_bits(result) == 0, result
