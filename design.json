@@ -50,7 +50,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ladysmith_lin_tb",
+    "files": [
+      "tb/ladysmith_lin_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=errors",
+      "+test=collisions",
+      "+test=saturation",
+      "+test=capture_read",
+      "+test=kernel_write_reset",
+      "+test=accuracy",
+      "+test=registers",
+      "+test=long_burst"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/linearizer.py",
   "macros": [

@@ -544,8 +544,9 @@ module ladysmith_lin_tb;
     drive_stream();
   end
 
-  // prdata is zero outside the access phase of a read
-  always @(posedge pclk) begin
+  // prdata is zero outside the access phase of a read; sampled mid-cycle, because at the
+  // rising edge the bench's own nonblocking psel update races the design's registered pready
+  always @(negedge pclk) begin
     if (!(apb_psel && apb_penable && !apb_pwrite) && apb_prdata != '0) begin
       prdata_faults++;
       if (prdata_faults <= 3)
