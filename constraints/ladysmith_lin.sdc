@@ -12,11 +12,13 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test mode
-# scan_en and scan_mode are held only when a mode file asks for it. The flow leaves
-# them free so that shift paths get hold repair along with the functional ones.
 if {[info exists scan_pin_value]} {
-    # held by the mode, 0 in func and 1 in shift
+    # the mode holds both test pins, 0 in func and 1 in shift
     set_case_analysis $scan_pin_value [get_ports {scan_en scan_mode}]
+} else {
+    # The flow leaves scan_en free so that shift paths get hold repair, and holds
+    # scan_mode, which only selects the tester's reset, at its functional value.
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # drivers and loads

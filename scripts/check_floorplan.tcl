@@ -331,6 +331,30 @@ proc clock_port {iterm} {
   return ""
 }
 
+# A synchronizer's first stage samples a register of the other clock domain.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return [expr {[clock_port [$driver findITerm CLK]] ne [clock_port [$inst findITerm CLK]]}]
+    }
+    if {[$driver findITerm A] eq "NULL" || [llength [$driver getITerms]] > 4} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set scan_flops 0
 set kept_flops 0
 foreach inst $cells {
@@ -350,6 +374,7 @@ foreach inst $cells {
 }
 
 set lengths {}
+set synchronizer_ends 0
 set crossings_without_latch 0
 set lockups 0
 set chained 0
@@ -383,6 +408,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         }
         set domain $here
         set latched 0
+        set last $inst
         incr length
         set next [[$inst findITerm QN] getNet]
       } elseif {$pin eq "D" && [string match DLL* $master]} {
@@ -400,6 +426,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     if {$next eq ""} break
     set net $next
   }
+  if {$ended && [first_stage $last]} {
+    incr synchronizer_ends
+  }
   result chain_$chain $ended "$length flops from scan_in\[$chain\] [expr {$ended ? "to" : "not reaching"}] scan_out\[$chain\]"
   lappend lengths $length
   incr chained $length
@@ -407,6 +436,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result chain_balance [expr {$spread <= 1}] "lengths $lengths"
 result chain_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain, $kept_flops kept out"
+result chain_ends [expr {$synchronizer_ends == 0}] "$synchronizer_ends chains end on a synchronizer's first stage"
 result lockup_latches [expr {$crossings_without_latch == 0}] "$lockups lockup latches, $crossings_without_latch clock changes without one"
 
 if {$failures} {
