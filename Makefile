@@ -70,7 +70,7 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	else echo "check_floorplan failed on the moved macro, as it must"; fi
 
 signoff-early: $(RESULTS)/3_place.odb
-	signoff run signoff/ladysmith_lin.toml --early $< --out build/signoff_early
+	signoff run signoff/ladysmith_lin.toml --early $< --out build/signoff_early -j $(NUM_CORES)
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
