@@ -1,0 +1,161 @@
+`timescale 1ns/1ps
+
+module four_state_tb;
+
+  localparam logic [31:0] ID_VALUE = 32'h4C4E_0104;
+  localparam int PREADY_TIMEOUT = 64;
+
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [31:0] east_data;
+  logic [31:0] north_data;
+  logic [7:0]  scan_out;
+
+  ladysmith_lin dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .south_data  (32'd0),
+    .south_burst (1'b0),
+    .west_data   (32'd0),
+    .east_data   (east_data),
+    .north_data  (north_data),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (32'd0),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out)
+  );
+
+  always #0.4165 clk = !clk;
+  always #5 pclk = !pclk;
+
+  // checks
+  // Outputs are sampled on the falling edge of each clock, away from the edges that
+  // change them. During the resets the stream outputs must be exactly zero and no
+  // transfer may complete.
+  bit checking = 0;
+  bit in_reset = 0;
+  int samples = 0;
+  int unknowns = 0;
+  int reset_faults = 0;
+  int read_faults = 0;
+
+  task automatic sample(string domain);
+    logic [31:0] value [5];
+    string       name [5] = '{"apb_pready", "apb_pslverr", "apb_prdata", "north_data", "east_data"};
+    value = '{{31'd0, apb_pready}, {31'd0, apb_pslverr}, apb_prdata, north_data, east_data};
+    samples++;
+    foreach (value[i]) begin
+      if ($isunknown(value[i])) begin
+        if (unknowns < 10) begin
+          $display("%0t: %s is %b on the %s falling edge", $time, name[i], value[i], domain);
+        end
+        unknowns++;
+      end
+    end
+    if (in_reset && (north_data !== '0 || east_data !== '0 || apb_pready !== 1'b0)) begin
+      if (reset_faults < 10) begin
+        $display("%0t: in reset, north_data %h, east_data %h, apb_pready %b", $time,
+                 north_data, east_data, apb_pready);
+      end
+      reset_faults++;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (checking) begin
+      sample("clk");
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (checking) begin
+      sample("pclk");
+    end
+  end
+
+  // apb read
+  task automatic apb_read(logic [11:0] address, logic [31:0] expected, bit expect_error);
+    int waited = 0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= address;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < PREADY_TIMEOUT);
+    if (apb_pready !== 1'b1 || apb_prdata !== expected || apb_pslverr !== expect_error) begin
+      $display("%0t: read of %h gave %h, pslverr %b, pready %b after %0d cycles", $time,
+               address, apb_prdata, apb_pslverr, apb_pready, waited);
+      read_faults++;
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  initial begin
+    bit no_reset;
+    $timeformat(-9, 3, " ns", 0);
+    no_reset = $test$plusargs("no_reset");
+
+    // Both resets are held for ten pclk cycles, more than the four that the spec asks,
+    // and checking starts once the synchronizers and unit registers have passed them on.
+    repeat (2) @(posedge pclk);
+    if (!no_reset) begin
+      rst_n <= 1'b0;
+      presetn <= 1'b0;
+    end
+    repeat (6) @(posedge pclk);
+    @(posedge clk);
+    checking = 1;
+    in_reset = !no_reset;
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    in_reset = 0;
+    rst_n <= 1'b1;
+    presetn <= 1'b1;
+
+    // quiet inputs, then a few reads once the core side is out of reset
+    repeat (300) @(posedge clk);
+    apb_read(12'h000, ID_VALUE, 0);
+    apb_read(12'h008, 32'd0, 0);
+    apb_read(12'h00C, 32'd0, 0);
+    apb_read(12'h018, 32'd0, 0);
+    apb_read(12'h020, 32'd0, 0);
+    apb_read(12'h088, 32'd0, 0);
+    apb_read(12'h004, 32'd0, 1);
+    apb_read(12'h0FC, 32'd0, 1);
+    repeat (100) @(posedge clk);
+
+    if (unknowns == 0 && reset_faults == 0 && read_faults == 0) begin
+      $display("four state: PASS, %0d samples, 0 unknown, 8 reads", samples);
+    end else begin
+      $display("four state: FAIL, %0d samples, %0d unknown, %0d wrong in reset, %0d reads wrong",
+               samples, unknowns, reset_faults, read_faults);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
