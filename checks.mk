@@ -1,0 +1,81 @@
+# project checks beside sign-off
+# Each runs on the final database by default. CHECKS_DB, CHECKS_NETLIST and
+# CHECKS_SPEF point them at another stage, and an empty CHECKS_SPEF gives an
+# estimate from placement, which the scripts report as such.
+CHECKS_DIR = build/checks
+CHECKS_DB ?= $(RESULTS)/6_final.odb
+CHECKS_NETLIST ?= $(RESULTS)/6_final.v
+CHECKS_SPEF ?= $(RESULTS)/6_final.spef
+OPENROAD = openroad -no_init -exit -threads 4
+
+.PHONY: checks checks-fault check-scan check-scan-fault check-four-state check-four-state-fault \
+	check-vt check-vt-fault check-clock check-clock-fault
+
+checks: check-scan check-four-state check-vt check-clock
+checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault
+
+# netlist of any database, for the scan check
+$(CHECKS_DIR)/%.v: $(RESULTS)/%.odb
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+# constraints without the port driver
+# write_timing_model counts the clock port's driving cell into every arc, and the
+# clock check counts from the pin, so both read this copy.
+CHECKS_SDC = $(CHECKS_DIR)/sdc/ladysmith_lin_func.sdc
+$(CHECKS_SDC): constraints/ladysmith_lin_func.sdc constraints/ladysmith_lin.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/ladysmith_lin.sdc > $(@D)/ladysmith_lin.sdc
+	@test $$(diff constraints/ladysmith_lin.sdc $(@D)/ladysmith_lin.sdc | grep -c '^<') -eq 1 || \
+		{ echo "expected exactly one set_driving_cell in constraints/ladysmith_lin.sdc"; rm $(@D)/ladysmith_lin.sdc; exit 1; }
+	cp constraints/ladysmith_lin_func.sdc $@
+
+# scan shift
+check-scan:
+	python3 scripts/scan_shift.py $(CHECKS_NETLIST) --work $(CHECKS_DIR)/scan
+
+# The first scan flop of the netlist loses its scan enable, so its chain must fail.
+check-scan-fault:
+	@mkdir -p $(CHECKS_DIR)/scan_fault
+	awk '/^ SDFH/ { flop = 1 } flop && !done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1\047b0)"); done = 1 } { print }' \
+		$(CHECKS_NETLIST) > $(CHECKS_DIR)/scan_fault/netlist.v
+	@if python3 scripts/scan_shift.py $(CHECKS_DIR)/scan_fault/netlist.v --work $(CHECKS_DIR)/scan_fault; then \
+		echo "scan shift passed a flop without scan enable"; exit 1; \
+	else echo "scan shift failed on a flop without scan enable, as it must"; fi
+
+# four-state reset
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
+FOUR_STATE_FILES = $(RTL_FILES) $(wildcard sim/*.sv) tests/scan/icg_model.sv tests/four_state/four_state_tb.sv
+
+$(FOUR_STATE_DIR)/four_state.vvp: $(FOUR_STATE_FILES)
+	@mkdir -p $(@D)
+	iverilog -g2012 -s four_state_tb -o $@ $(FOUR_STATE_FILES) 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
+
+check-four-state: $(FOUR_STATE_DIR)/four_state.vvp
+	timeout 60 vvp -n $< > $(FOUR_STATE_DIR)/run.log; status=$$?; cat $(FOUR_STATE_DIR)/run.log; \
+		test $$status -eq 0 && grep -q '^four state: PASS' $(FOUR_STATE_DIR)/run.log
+
+# Without either reset the registers stay unknown, so the check must fail.
+check-four-state-fault: $(FOUR_STATE_DIR)/four_state.vvp
+	@if timeout 60 vvp -n $< +no_reset > $(FOUR_STATE_DIR)/fault.log && grep -q '^four state: PASS' $(FOUR_STATE_DIR)/fault.log; then \
+		echo "four-state check passed without a reset"; exit 1; \
+	else grep '^four state' $(FOUR_STATE_DIR)/fault.log; echo "four-state check failed without a reset, as it must"; fi
+
+# threshold mix
+check-vt:
+	CHECK_DB=$(CHECKS_DB) $(OPENROAD) scripts/vt_share.tcl
+
+check-vt-fault:
+	@if CHECK_DB=$(CHECKS_DB) CHECK_FAULT=1 $(OPENROAD) scripts/vt_share.tcl; then \
+		echo "slvt share passed half the LVT cells swapped to SLVT"; exit 1; \
+	else echo "slvt share failed with half the LVT cells swapped to SLVT, as it must"; fi
+
+# clock insertion and skew
+check-clock: $(CHECKS_SDC)
+	CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_SDC) $(OPENROAD) scripts/clock_insertion.tcl
+
+check-clock-fault: $(CHECKS_SDC)
+	@if CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_SDC) CHECK_FAULT=1 \
+		$(OPENROAD) scripts/clock_insertion.tcl; then \
+		echo "clock insertion passed a delay cell on a leaf net"; exit 1; \
+	else echo "clock insertion failed with a delay cell on a leaf net, as it must"; fi
