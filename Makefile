@@ -74,3 +74,23 @@ signoff-early: $(RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
+
+include checks.mk
+
+# continuous integration
+# The bench and the model run first because they take a minute; the flow then
+# stops at placement, where the floorplan, scan and constraint checks read it.
+SIGNOFF = signoff run signoff/ladysmith_lin.toml
+CI_ONLY ?= lock,design,bench
+
+.PHONY: ci test-model bench
+test-model:
+	python3 tests/test_model.py
+
+bench:
+	$(SIGNOFF) --only $(CI_ONLY) --out build/signoff_ci -j $(NUM_CORES)
+
+ci: test-model bench place check-floorplan check-floorplan-fault signoff-early check-four-state check-four-state-fault
+	CHECKS_DB=$(RESULTS)/3_place.odb $(MAKE) --no-print-directory check-vt
+	$(MAKE) --no-print-directory $(CHECKS_DIR)/3_place.v RESULTS=$(RESULTS)
+	CHECKS_NETLIST=$(CHECKS_DIR)/3_place.v $(MAKE) --no-print-directory check-scan
