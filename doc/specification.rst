@@ -60,6 +60,11 @@ Units
 the calibration time allows no fewer (see `Calibration time`_). The range 2 to 6
 is accepted by the RTL.
 
+The first synthesis gave 56,323 cells (run r01), 8% above the plan's 52,000,
+with the fewest accumulators that the calibration time allows. The planned size
+is therefore 56,000 cells before scan. The corrector holds about 21,000 of them
+and the solver about 12,000.
+
 Number formats and rounding
 ---------------------------
 

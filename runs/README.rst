@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one flow run on the full design. Setup slack is at SS with 25 ps
+uncertainty and 5% derate, hold at FF; both are the flow's own figures unless
+the record names sign-off. Ideal clocks before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 7f72d43 and a working-tree change of ``apb_control.sv``
+     - detailed placement
+     - +40.7
+     - 0
+     - -7.6 (not repaired yet)
+     - not routed
+     - not routed
+     - 7,635
+     - ``r01_trial_placement.rst``
