@@ -273,6 +273,8 @@ module apb_control #(
   // command held for the core while the request is high
   logic [2:0] decoded_kind;
   logic [9:0] decoded_operand;
+  logic [2:0] transfer_kind;
+  logic [9:0] transfer_operand;
 
   always_comb begin
     decoded_operand = {3'd0, apb_pwdata[6:0]};
@@ -285,6 +287,14 @@ module apb_control #(
       decoded_kind = apb_pwdata[8] ? COMMAND_WINDOW_WRITE : COMMAND_WINDOW_READ;
     end else begin
       decoded_kind = COMMAND_ABORT;
+    end
+  end
+
+  // the command is taken in the setup phase, because a master in reset drops the bus before the request is raised
+  always_ff @(posedge pclk) begin
+    if (setup) begin
+      transfer_kind <= decoded_kind;
+      transfer_operand <= decoded_operand;
     end
   end
 
@@ -318,8 +328,8 @@ module apb_control #(
 
   always_ff @(posedge pclk) begin
     if (raise_command) begin
-      command_kind <= decoded_kind;
-      command_operand <= decoded_operand;
+      command_kind <= transfer_kind;
+      command_operand <= transfer_operand;
     end
   end
 
