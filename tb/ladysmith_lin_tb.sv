@@ -1045,8 +1045,11 @@ module ladysmith_lin_tb;
     old = kernel_image[entry];
     for (int j = 0; j < 4; j++)
       write_register(ADDR_WINDOW_DATA + 12'(4 * j), data[32 * j +: 32]);
-    if (back_to_back)
+    // the window read that closes just before the write refills the window data with entry 0
+    if (back_to_back) begin
       write_register(ADDR_WINDOW_CONTROL, 32'd0);
+      data = kernel_image[0];
+    end
     apb_abort_on_reset = 1;
     fork
       apb_access(1, ADDR_WINDOW_CONTROL, 32'h100 | 32'(entry), value, slave_error);
