@@ -37,3 +37,74 @@ proc read_parasitics {} {
   estimate_parasitics -placement
   return "estimate from placement"
 }
+
+# Constraints for writing a timing model and for comparing it with flat timing.
+# Derates are taken off, because write_timing_model sets them aside and OpenSTA does
+# not derate a model's check arcs. The resets lose their -ignore_clock_latency bound,
+# which a model cannot carry, so they get plain check arcs that the chip bounds itself.
+proc model_constraints {} {
+  unset_timing_derate
+  unset_path_exceptions -from [get_ports {rst_n presetn}]
+}
+
+# Worst setup and hold slack of the paths from every data input and to every output.
+proc port_slacks {} {
+  set slacks {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in {clk pclk} || $direction ni {input output}} {
+      continue
+    }
+    set row {}
+    foreach delay {max min} {
+      if {$direction eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay $delay]
+      } else {
+        set ends [find_timing_paths -to $port -path_delay $delay]
+      }
+      set worst "none"
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if {$worst eq "none" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend row $worst
+    }
+    dict set slacks $name $row
+  }
+  return $slacks
+}
+
+# Ports of the block as {name {direction width}} from {name direction} pairs of bit
+# ports, with width 0 for a scalar. Supplies, and bus names that come with their
+# bits, are skipped.
+proc port_buses {bits} {
+  set buses {}
+  foreach {name direction} $bits {
+    if {$direction ni {input output}} {
+      continue
+    }
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+      set width [expr {$index + 1}]
+      if {[dict exists $buses $base]} {
+        set width [expr {max($width, [lindex [dict get $buses $base] 1])}]
+      }
+      dict set buses $base [list $direction $width]
+    }
+  }
+  foreach {name direction} $bits {
+    if {$direction in {input output} && ![regexp {\[} $name] && ![dict exists $buses $name]} {
+      dict set buses $name [list $direction 0]
+    }
+  }
+  return $buses
+}
+
+proc port_declaration {name direction width} {
+  if {$width == 0} {
+    return "  $direction $name;"
+  }
+  return "  $direction \[[expr {$width - 1}]:0\] $name;"
+}
