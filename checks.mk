@@ -8,16 +8,20 @@ CHECKS_NETLIST ?= $(RESULTS)/6_final.v
 CHECKS_SPEF ?= $(RESULTS)/6_final.spef
 OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: checks checks-fault check-scan check-scan-fault check-four-state check-four-state-fault \
+.PHONY: checks checks-fault checks-netlist views check-scan check-scan-fault check-four-state check-four-state-fault \
+	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault
 
-checks: check-scan check-four-state check-vt check-clock
-checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault
+checks: check-scan check-four-state check-vt check-clock check-views check-pair
+checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault check-views-fault check-pair-fault
 
-# netlist of any database, for the scan check
-$(CHECKS_DIR)/%.v: $(RESULTS)/%.odb
-	@mkdir -p $(@D)
-	CHECK_DB=$< CHECK_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+# No check depends on a database as a make target, so a check never starts a
+# stage of the flow. A missing database or netlist fails the check instead.
+
+# netlist of another database, for the scan check
+checks-netlist:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(CHECKS_DB) CHECK_NETLIST=$(CHECKS_DIR)/$(notdir $(basename $(CHECKS_DB))).v $(OPENROAD) scripts/write_netlist.tcl
 
 # constraints without the port driver
 # write_timing_model counts the clock port's driving cell into every arc, and the
@@ -79,3 +83,41 @@ check-clock-fault: $(CHECKS_SDC)
 		$(OPENROAD) scripts/clock_insertion.tcl; then \
 		echo "clock insertion passed a delay cell on a leaf net"; exit 1; \
 	else echo "clock insertion failed with a delay cell on a leaf net, as it must"; fi
+
+# timing views against flat timing
+# Each view is written in a session of its own corner, with the flat slacks of the
+# same session beside it, in a folder named after the database. The pair check
+# reads the same views.
+VIEW_CORNERS = SS TT FF
+VIEWS_DIR = $(CHECKS_DIR)/views/$(notdir $(basename $(CHECKS_DB)))
+VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)
+
+views: $(CHECKS_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) $(VIEW_ENV) $(OPENROAD) scripts/view_write.tcl || exit 1; \
+	done
+
+view_compare = CHECK_CORNER=$(1) CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(2).lib CHECK_FLAT=$(VIEWS_DIR)/flat_$(1).txt \
+	$(VIEW_ENV) sta -no_init -exit scripts/view_compare.tcl
+
+check-views: views
+	@status=0; for corner in $(VIEW_CORNERS); do $(call view_compare,$$corner,$$corner) || status=1; done; exit $$status
+
+# The FF view against SS flat timing must fail.
+check-views-fault: views
+	@if $(call view_compare,SS,FF); then \
+		echo "view check passed the FF view against SS timing"; exit 1; \
+	else echo "view check failed the FF view against SS timing, as it must"; fi
+
+# abutted pair
+PAIR_CORNERS = SS FF
+pair_check = CHECK_CORNER=$(1) CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(1).lib $(VIEW_ENV) $(2) sta -no_init -exit scripts/pair_check.tcl
+
+check-pair: views
+	@status=0; for corner in $(PAIR_CORNERS); do $(call pair_check,$$corner) || status=1; done; exit $$status
+
+check-pair-fault: views
+	@if $(call pair_check,SS,CHECK_FAULT=1); then \
+		echo "pair check passed a 1 ns hold requirement"; exit 1; \
+	else echo "pair check failed a 1 ns hold requirement, as it must"; fi
