@@ -1,8 +1,21 @@
+proc kit_dir {} {
+  set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+  return $flow_home/platforms/asap7
+}
+
+# OpenSTA messages that are expected here, in openroad and in sta
+proc quiet {id} {
+  if {[info commands suppress_message] ne ""} {
+    suppress_message STA $id
+  } else {
+    suppress_msg $id
+  }
+}
+
 # Liberty of one corner, as the flow loads it: LVT and SLVT logic, the RVT buffers
 # and sequentials that hold the clock gate and port driver, and the typical-only SRAMs.
 proc read_corner_libs {corner} {
-  set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-  set kit $flow_home/platforms/asap7/lib/NLDM
+  set kit [kit_dir]/lib/NLDM
   set release {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122 SEQ 220123}
   set files {}
   foreach flavor {LVT SLVT} {
@@ -15,11 +28,7 @@ proc read_corner_libs {corner} {
   }
   lappend files $kit/fakeram_256x64.lib $kit/fakeram7_128x64.lib
   # timing groups from output ports, a known fault of the kit's views
-  if {[info commands suppress_message] ne ""} {
-    suppress_message STA 1212
-  } elseif {[info commands suppress_msg] ne ""} {
-    suppress_msg 1212
-  }
+  quiet 1212
   foreach file $files {
     read_liberty $file
   }
@@ -32,19 +41,24 @@ proc read_parasitics {} {
     read_spef $::env(CHECK_SPEF)
     return "extracted"
   }
-  set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-  source $flow_home/platforms/asap7/setRC.tcl
+  source [kit_dir]/setRC.tcl
   estimate_parasitics -placement
   return "estimate from placement"
 }
 
 # Constraints for writing a timing model and for comparing it with flat timing.
 # Derates are taken off, because write_timing_model sets them aside and OpenSTA does
-# not derate a model's check arcs. The resets lose their -ignore_clock_latency bound,
-# which a model cannot carry, so they get plain check arcs that the chip bounds itself.
+# not derate a model's check arcs. The resets and the clock crossings lose their
+# -ignore_clock_latency bound, which a model cannot carry, so the resets get plain
+# check arcs that the chip bounds itself, and crossings into or out of the ports are
+# left untimed in both, with no common period.
 proc model_constraints {} {
+  quiet 1010
   unset_timing_derate
   unset_path_exceptions -from [get_ports {rst_n presetn}]
+  foreach from {clk pclk} to {pclk clk} {
+    unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+  }
 }
 
 # Worst setup and hold slack of the paths from every data input and to every output.

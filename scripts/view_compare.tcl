@@ -24,11 +24,10 @@ if {$basis eq "" || [dict size $flat] == 0} {
   exit 1
 }
 
-# the view alone, under the same constraints with an ideal clock
-# The SRAM views are read only because the constraints derate their cells.
+# the view alone, under the same constraints
+# An SRAM view is read only because the constraints derate the SRAM cells.
 read_liberty $::env(CHECK_VIEW)
-read_liberty [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] \
-  platforms/asap7/lib/NLDM/fakeram_256x64.lib]
+read_liberty [kit_dir]/lib/NLDM/fakeram_256x64.lib
 read_verilog $work/view_top_$corner.v
 link_design view_top
 read_sdc $::env(CHECK_SDC)
@@ -40,10 +39,11 @@ model_constraints
 set_propagated_clock [all_clocks]
 set view [port_slacks]
 
-# compare
+# compare, with the worst difference of each port group
 set compared 0
 set misses 0
 set worst {0.0 ""}
+set groups {}
 dict for {port slacks} $flat {
   if {![dict exists $view $port]} {
     puts "view $corner: FAIL, port $port missing from the view"
@@ -60,16 +60,20 @@ dict for {port slacks} $flat {
     }
     incr compared
     set difference [expr {$view_slack - $flat_slack}]
+    set group "[regsub {\[\d+\]$} $port {}] $side"
+    if {![dict exists $groups $group] || abs($difference) > abs([dict get $groups $group])} {
+      dict set groups $group $difference
+    }
     if {abs($difference) > abs([lindex $worst 0])} {
       set worst [list $difference "$port $side"]
     }
     if {abs($difference) > $tolerance} {
-      if {$misses < 20} {
-        puts [format "  %s %s: flat %.1f ps, view %.1f ps" $port $side $flat_slack $view_slack]
-      }
       incr misses
     }
   }
+}
+foreach group [lsort [dict keys $groups]] {
+  puts [format "  %-20s %-5s %8.1f ps" {*}$group [dict get $groups $group]]
 }
 if {$compared == 0} {
   puts "view $corner: FAIL, no port path compared"
