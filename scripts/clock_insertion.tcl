@@ -16,8 +16,8 @@ set basis [read_parasitics]
 # A fault run swaps the driver of one leaf clock net for a delay cell, which must
 # break the skew limit.
 if {[info exists ::env(CHECK_FAULT)]} {
-  set leaf [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects \
-    [lindex [all_registers -clock_pins -clock clk] 0]]]] findITerm CLK]
+  set register [get_cells -of_objects [lindex [all_registers -clock_pins -clock clk] 0]]
+  set leaf [[sta::sta_to_db_inst $register] findITerm CLK]
   foreach iterm [[$leaf getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       [$iterm getInst] swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
@@ -38,8 +38,9 @@ set earliest ""
 set latest ""
 set registers 0
 foreach pin [all_registers -clock_pins -clock clk] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+  # SRAMs and clock gates are no sinks of the tree
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
