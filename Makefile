@@ -21,13 +21,20 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS = flow/route.mk flow/fill.tcl
+FINAL_INPUTS = flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fault signoff-early clean FORCE
+.PHONY: all synth floorplan place cts grt route final check-floorplan check-floorplan-fault signoff-early clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 # stage stamps
 # A stamp is rewritten only when the hash of its stage's inputs changes, so a stage
@@ -47,6 +54,15 @@ $(STAMPS)/floorplan.hash: FORCE
 $(STAMPS)/place.hash: FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
+$(STAMPS)/cts.hash: FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(STAMPS)/route.hash: FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(STAMPS)/final.hash: FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
 # stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -56,6 +72,23 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.hash
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.hash
 	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+
+# Global routing stops here on its own target, so that its congestion and slack can
+# be read before the long detailed route starts.
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.hash
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # own checks
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl

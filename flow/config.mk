@@ -65,14 +65,14 @@ export TOP_STRAP_PITCH_X TOP_STRAP_PITCH_Y NOTCH_WIDTH NOTCH_HEIGHT DIE_WIDTH DI
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
-
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# Settings of the clock tree and routing stages stand in files of their own, which
+# the Makefile hashes with those stages, so that a change there reruns no synthesis.
+include $(PROJECT_ROOT)/flow/cts.mk
+include $(PROJECT_ROOT)/flow/route.mk
