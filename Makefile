@@ -25,7 +25,7 @@ CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/route.mk flow/fill.tcl
 FINAL_INPUTS = flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan check-floorplan-fault signoff-early clean FORCE
+.PHONY: all synth floorplan place cts grt route final image check-floorplan check-floorplan-fault signoff-early clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
@@ -89,6 +89,13 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.hash
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+# layout picture
+image: runs/ladysmith_lin_layout.png
+
+runs/ladysmith_lin_layout.png: $(RESULTS)/6_final.gds flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd image=$@ -rd width=800
 
 # own checks
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
