@@ -8,7 +8,7 @@ CHECKS_NETLIST ?= $(RESULTS)/6_final.v
 CHECKS_SPEF ?= $(RESULTS)/6_final.spef
 OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: checks checks-fault checks-netlist views check-scan check-scan-fault check-four-state check-four-state-fault \
+.PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-fault \
 	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault
 
@@ -92,7 +92,7 @@ VIEW_CORNERS = SS TT FF
 VIEWS_DIR = $(CHECKS_DIR)/views/$(notdir $(basename $(CHECKS_DB)))
 VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)
 
-views: $(CHECKS_SDC)
+check-views-write: $(CHECKS_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 		CHECK_CORNER=$$corner CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) $(VIEW_ENV) $(OPENROAD) scripts/view_write.tcl || exit 1; \
@@ -101,11 +101,11 @@ views: $(CHECKS_SDC)
 view_compare = CHECK_CORNER=$(1) CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(2).lib CHECK_FLAT=$(VIEWS_DIR)/flat_$(1).txt \
 	$(VIEW_ENV) sta -no_init -exit scripts/view_compare.tcl
 
-check-views: views
+check-views: check-views-write
 	@status=0; for corner in $(VIEW_CORNERS); do $(call view_compare,$$corner,$$corner) || status=1; done; exit $$status
 
 # The FF view against SS flat timing must fail.
-check-views-fault: views
+check-views-fault: check-views-write
 	@if $(call view_compare,SS,FF); then \
 		echo "view check passed the FF view against SS timing"; exit 1; \
 	else echo "view check failed the FF view against SS timing, as it must"; fi
@@ -114,10 +114,10 @@ check-views-fault: views
 PAIR_CORNERS = SS FF
 pair_check = CHECK_CORNER=$(1) CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(1).lib $(VIEW_ENV) $(2) sta -no_init -exit scripts/pair_check.tcl
 
-check-pair: views
+check-pair: check-views-write
 	@status=0; for corner in $(PAIR_CORNERS); do $(call pair_check,$$corner) || status=1; done; exit $$status
 
-check-pair-fault: views
+check-pair-fault: check-views-write
 	@if $(call pair_check,SS,CHECK_FAULT=1); then \
 		echo "pair check passed a 1 ns hold requirement"; exit 1; \
 	else echo "pair check failed a 1 ns hold requirement, as it must"; fi
