@@ -14,6 +14,7 @@ module ladysmith_lin_tb;
   localparam int CASE_WORKLOAD = 0;
   localparam int CASE_WEST_ZERO = 1;
   localparam int CASE_ACCURACY = 2;
+  localparam int CASE_FLOOR = 3;
   localparam int CASE_PHASORS = 1024;
   localparam int CASE_TAG = 1036;
   localparam int CASE_ENTRY = 1037;
@@ -102,6 +103,7 @@ module ladysmith_lin_tb;
   logic [63:0] case_workload [CASE_WORDS];
   logic [63:0] case_west_zero [CASE_WORDS];
   logic [63:0] case_accuracy [CASE_WORDS];
+  logic [63:0] case_floor [CASE_WORDS];
   logic [127:0] kernel_file [KERNELS];
   logic [63:0] stream_file [STREAM_WORDS];
   logic [31:0] stream_expected [KERNELS * STREAM_WORDS];
@@ -197,6 +199,7 @@ module ladysmith_lin_tb;
     case (case_id)
       CASE_WORKLOAD: return case_workload[index];
       CASE_WEST_ZERO: return case_west_zero[index];
+      CASE_FLOOR: return case_floor[index];
       default: return case_accuracy[index];
     endcase
   endfunction
@@ -1544,6 +1547,11 @@ module ladysmith_lin_tb;
         report_error($sformatf("tap %0d is %0d, exact-arithmetic fit %0d within %0d", i, tap,
                                reference, tolerance));
     end
+
+    // fundamentals just above the missing floor are solved, one just below it flags its term
+    calibrate(CASE_FLOOR, 101);
+    if (case_word(CASE_FLOOR, CASE_TERM_ERROR) != 64'd2)
+      report_error("floor case does not flag the cube term alone");
     select_kernel(100);
     wait_clk(300);
     finish_run();
@@ -1647,6 +1655,7 @@ module ladysmith_lin_tb;
     $readmemh("tests/cases/cal_workload.mem", case_workload);
     $readmemh("tests/cases/cal_west_zero.mem", case_west_zero);
     $readmemh("tests/cases/cal_accuracy.mem", case_accuracy);
+    $readmemh("tests/cases/cal_floor.mem", case_floor);
     $readmemh("tests/cases/kernels.mem", kernel_file);
     $readmemh("tests/cases/stream_saturation.mem", stream_file);
     $readmemh("tests/cases/stream_saturation_expected.mem", stream_expected);

@@ -39,6 +39,23 @@ PHASOR_TABLE = [
     phasor(TONE_B + TONE_G, role=1, term=CROSS, a=1, b=2),
 ]
 
+# one neighbor tone, and a third own tone C for the second cube entry
+TONE_C = 31
+FLOOR_TABLE = [
+    phasor(TONE_A),
+    phasor(TONE_B),
+    phasor(TONE_G, stream=1),
+    phasor(TONE_C),
+    phasor(2 * TONE_A, role=1, term=SQUARE, a=0, b=0),
+    phasor(2 * TONE_B, role=1, term=SQUARE, a=1, b=1),
+    phasor(3 * TONE_A, role=1, term=CUBE, a=0, b=0, c=0),
+    phasor(3 * TONE_C, role=1, term=CUBE, a=3, b=3, c=3),
+    phasor(TONE_A + TONE_G, role=1, term=CROSS, a=0, b=2),
+    phasor(TONE_B + TONE_G, role=1, term=CROSS, a=1, b=2),
+    phasor(TONE_A + TONE_B, role=1, term=3),
+    phasor(TONE_A + TONE_C, role=1, term=3),
+]
+
 
 def signed16(v):
     return v - 65536 if v & 0x8000 else v
@@ -84,11 +101,11 @@ CASE_WORDS = 1064
 
 
 def calibration_case(name, own, neighbor, tag, planted=None, tolerance=None, ideal=None,
-                     ideal_tolerance=None, note=""):
-    result = model.calibrate(own, neighbor, PHASOR_TABLE, tag)
+                     ideal_tolerance=None, note="", table=PHASOR_TABLE):
+    result = model.calibrate(own, neighbor, table, tag)
     entry = result["entry"]
     burst = [n << 32 | o for o, n in zip(words(own), words(neighbor))]
-    values = burst + PHASOR_TABLE + [tag, entry & (2**64 - 1), entry >> 64, term_error_bits(result)]
+    values = burst + table + [tag, entry & (2**64 - 1), entry >> 64, term_error_bits(result)]
     values += [t & 0xFFFF for t in (planted or [0] * 6)]
     values += tolerance or [0] * 6
     values += [t & 0xFFFF for t in (ideal or [0] * 6)]
@@ -162,6 +179,11 @@ def accumulation_error(own, neighbor, phasors):
     return errors
 
 
+# amplitude whose phasor has max(|I|, |Q|) at ratio times 2^power
+def floor_amplitude(ratio, power, phase):
+    return ratio * 2.0 ** (power - 36) / max(abs(math.cos(phase)), abs(math.sin(phase)))
+
+
 def half_step_calibration(own, neighbor, tag):
     exact_sine = model.sine
     exact_cosine = model.cosine
@@ -214,6 +236,20 @@ def main():
     print("accuracy: taps", result["taps"], "planted", planted, "exact fit", ideal)
     print("  error against the exact fit", error, "tolerance", ideal_tolerance)
     print("  half-step table error", offset_error)
+
+    # fundamentals at the missing floor of 2^28: own A and neighbor G just above it
+    # (exponent 14), own B one octave higher (exponent 15) and own C just below it
+    # (exponent 13), so the square and cross terms are solved and the cube term is flagged
+    own_tones = [(floor_amplitude(1.04, 28, 0.7), TONE_A, 0.7),
+                 (floor_amplitude(1.04, 29, -1.9), TONE_B, -1.9),
+                 (floor_amplitude(0.96, 28, -0.4), TONE_C, -0.4)]
+    neighbor_tones = [(floor_amplitude(1.04, 28, 2.4), TONE_G, 2.4)]
+    own, neighbor = tone_burst(own_tones, neighbor_tones, planted)
+    result = calibration_case("floor", own, neighbor, 0xF100, note="fundamentals beside the missing floor",
+                              table=FLOOR_TABLE)
+    assert [result["phasors"][i].e for i in range(4)] == [14, 15, 14, 13], result["phasors"][0:4]
+    assert term_error_bits(result) == 2, result
+    print("floor: taps", result["taps"], "residual", result["residual"], "term error", result["term_error"])
 
     # kernels for the window: moderate ones first, then saturating ones
     kernels = [
