@@ -1444,6 +1444,7 @@ module ladysmith_lin_tb;
 
   task automatic run_capture_read();
     int words [14] = '{0, 1, 2, 255, 256, 257, 511, 512, 600, 767, 768, 901, 1022, 1023};
+    logic [127:0] pattern;
     start_up();
     load_kernels(0);
     select_kernel(0);
@@ -1455,6 +1456,26 @@ module ladysmith_lin_tb;
     write_register(ADDR_CAPTURE_INDEX, 32'hFFFF_FC05);
     expect_register(ADDR_CAPTURE_INDEX, 32'd5, "CAPTURE_INDEX masked");
     expect_capture(5, case_word(CASE_WORKLOAD, 5), "capture read");
+
+    // no command but a window write changes an entry, whatever the window data hold
+    pattern = ~kernel_image[33];
+    for (int j = 0; j < 4; j++)
+      write_register(ADDR_WINDOW_DATA + 12'(4 * j), pattern[32 * j +: 32]);
+    expect_capture(900, case_word(CASE_WORKLOAD, 900), "capture read");
+    select_kernel(33);
+    wait_clk(100);
+    write_register(ADDR_CONTROL, CONTROL_ARM);
+    write_register(ADDR_CONTROL, CONTROL_ABORT);
+    expect_status(STATUS_ABORTED, 32'h17F, "STATUS after ABORT of an armed calibration");
+    for (int j = 0; j < 4; j++)
+      expect_register(ADDR_WINDOW_DATA + 12'(4 * j), pattern[32 * j +: 32],
+                      "WINDOW_DATA after capture reads, a tap load and an abort");
+    expect_entry(3, kernel_image[3], "entry read with other window data");
+    for (int j = 0; j < 4; j++)
+      write_register(ADDR_WINDOW_DATA + 12'(4 * j), pattern[32 * j +: 32]);
+    expect_entry(33, kernel_image[33], "entry read with its inverse in the window data");
+    for (int entry = 0; entry < KERNELS; entry++)
+      expect_entry(entry, kernel_image[entry], "entry after capture reads, a tap load and an abort");
     select_kernel(33);
     wait_clk(200);
     finish_run();
