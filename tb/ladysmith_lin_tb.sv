@@ -54,6 +54,7 @@ module ladysmith_lin_tb;
   localparam int CAPTURE_PIPELINE = 6;
   localparam int PASS_CYCLES = 3 * 2 * BURST_WORDS;
   localparam int CALIBRATION_LIMIT = 8146;
+  localparam real SLOW_CLK_NS = 100.0;
 
   // ports
   logic clk = 1'b0;
@@ -159,6 +160,13 @@ module ladysmith_lin_tb;
       pclk_stretch_ns = 0.0;
     end
   end
+
+  // clk period for a phase of a run, taken up at the next falling edge
+  task automatic set_clk_period(real ns);
+    @(negedge clk);
+    clk_high_ps = int'(ns * 1000.0) / 2;
+    clk_low_ps = int'(ns * 1000.0) - clk_high_ps;
+  endtask
 
   function automatic real edge_time(longint edge_index);
     return last_edge_ns + real'(edge_index - cycle) * real'(clk_high_ps + clk_low_ps) / 1000.0;
@@ -1027,6 +1035,31 @@ module ladysmith_lin_tb;
     // the engine works again
     calibrate(CASE_WORKLOAD, 60);
     select_kernel(60);
+    wait_clk(200);
+
+    // A request cut by a core reset is answered late when clk runs slower than pclk, so
+    // a tap load accepted once CORE_RESET reads 0 must wait for that answer, not take it.
+    start_ns = edge_time(cycle + 40) + 0.3 * period_ns;
+    fork
+      begin
+        apb_access(1, ADDR_WINDOW_CONTROL, 32'd2, value, slave_error, start_ns);
+        if (!slave_error)
+          report_error("window read during a core reset ended without PSLVERR");
+      end
+      begin
+        while ($realtime < start_ns + 2.0)
+          @(negedge clk);
+        core_reset_assert();
+      end
+    join
+    wait_clk(60);
+    set_clk_period(SLOW_CLK_NS);
+    wait_clk(4);
+    core_reset_release();
+    wait_core_reset_clear();
+    select_kernel(7);
+    wait_clk(20);
+    set_clk_period(period_ns);
     wait_clk(200);
     finish_run();
   endtask
