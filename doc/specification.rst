@@ -508,7 +508,9 @@ data held stable while the pair is high:
 * the calibration handshake opens with ``CONTROL.ARM`` and is acknowledged when
   the calibration ends, with its result.
 
-The APB side raises a request only while the acknowledge it sees is low. After
+The APB side raises a new request only when its own previous request and the
+acknowledge it sees are both low, so a handshake always closes before the next
+opens, whatever the ratio of the two clocks. After
 any reset the core side does not execute a request until it has seen that
 request low once. A request that is still high from before the reset is
 acknowledged with an error and is not executed. This drops every request that a
