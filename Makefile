@@ -131,6 +131,5 @@ bench:
 	$(SIGNOFF) --only $(CI_ONLY) --out build/signoff_ci -j $(NUM_CORES)
 
 ci: test-model bench place check-floorplan check-floorplan-fault signoff-early check-four-state check-four-state-fault
-	CHECKS_DB=$(RESULTS)/3_place.odb $(MAKE) --no-print-directory check-vt
-	$(MAKE) --no-print-directory $(CHECKS_DIR)/3_place.v RESULTS=$(RESULTS)
-	CHECKS_NETLIST=$(CHECKS_DIR)/3_place.v $(MAKE) --no-print-directory check-scan
+	$(MAKE) --no-print-directory check-vt checks-netlist CHECKS_DB=$(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-scan CHECKS_NETLIST=$(CHECKS_DIR)/3_place.v
