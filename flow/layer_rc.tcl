@@ -2,3 +2,14 @@
 # in the final report. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# notch obstructions
+# The die polygon leaves obstructions over the notch on every layer, which the tool
+# owns and refuses to delete (ODB-1111). The final report deletes every obstruction
+# before it writes the DEF, so the delete command passes over those.
+rename odb::dbObstruction_destroy odb::dbObstruction_destroy_any
+proc odb::dbObstruction_destroy {obstruction} {
+  if {![$obstruction isSystemReserved]} {
+    odb::dbObstruction_destroy_any $obstruction
+  }
+}
