@@ -7,21 +7,28 @@ view = pya.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(layers)
 view.max_hier()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 
-# Only the metal and macro outlines are drawn, because the device layers of 58,000
-# cells turn to a grey haze at this size.
-shown = {(19, 0), (20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (80, 0), (90, 0), (235, 0)}
+# Only the signal metals are drawn, in solid colours, because the device layers of
+# 58,000 cells turn to a haze at this size and the top straps would hide the rest.
+colours = {20: 0x3060ff, 30: 0x20c040, 40: 0xff9020, 50: 0xe03030, 60: 0xd040d0, 70: 0xf0e020}
 layer = view.begin_layers()
 while not layer.at_end():
-    properties = layer.current()
-    properties.visible = (properties.source_layer, properties.source_datatype) in shown
+    properties = layer.current().dup()
+    key = properties.source_layer
+    properties.visible = key in colours and properties.source_datatype == 0
+    if properties.visible:
+        properties.fill_color = colours[key]
+        properties.frame_color = colours[key]
+        properties.dither_pattern = 0
+    view.set_layer_properties(layer, properties)
     layer.next()
 
-view.zoom_fit()
-box = view.box()
-height = int(round(width * box.height() / box.width()))
+outline = view.active_cellview().cell.dbbox()
+height = int(round(width * outline.height() / outline.width()))
+view.zoom_box(outline)
 view.save_image(image, width, height)
 print("layout image: %s, %d x %d px" % (image, width, height))
