@@ -79,11 +79,17 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 # resets
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge 0 [get_ports presetn]
-# rst_n and presetn are asynchronous and go only to reset synchronizers, so their
-# delay is bounded to one functional core period in every mode
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
-# hold of an asynchronous input is not checked
-set_false_path -hold -from [get_ports {rst_n presetn}]
+if {$sdc_mode eq "shift"} {
+    # the tester holds both resets inactive while it shifts, because scan_mode passes
+    # the reset pins straight to the flops
+    set_case_analysis 1 [get_ports {rst_n presetn}]
+} else {
+    # rst_n and presetn are asynchronous and go only to reset synchronizers, so their
+    # delay is bounded to one functional core period
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
+    # hold of an asynchronous input is not checked
+    set_false_path -hold -from [get_ports {rst_n presetn}]
+}
 
 # clock domain crossings
 if {$sdc_mode eq "func"} {

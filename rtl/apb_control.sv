@@ -412,8 +412,9 @@ module apb_control #(
     end
   end
 
-  // a response registered as the reset arrives is held back, the transfer is taken up again after it
-  assign apb_pready = response_ready && !apb_reset && !apb_reset_q;
+  // a response registered as the reset arrives is held back, the transfer is taken up again after it;
+  // pready is given only in an access phase
+  assign apb_pready = response_ready && apb_penable && !apb_reset && !apb_reset_q;
   assign apb_pslverr = response_error && apb_pready;
   assign apb_prdata = apb_pready ? response_data : '0;
 

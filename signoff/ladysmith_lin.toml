@@ -1,10 +1,13 @@
 include = "signoff/ladysmith_lin.limits.toml"
 design = "design.json"
 
+[vars]
+work = "build/ladysmith_lin"
+
 [files]
-synth = "build/ladysmith_lin/results/asap7/ladysmith_lin/base/1_2_yosys.v"
-odb = "build/ladysmith_lin/results/asap7/ladysmith_lin/base/6_final.odb"
-gds = "build/ladysmith_lin/results/asap7/ladysmith_lin/base/6_final.gds"
+synth = "$work/results/asap7/ladysmith_lin/base/1_2_yosys.v"
+odb = "$work/results/asap7/ladysmith_lin/base/6_final.odb"
+gds = "$work/results/asap7/ladysmith_lin/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -98,3 +101,36 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.first_stage"]
+reason = "the core reset pin, synchronized by two flops on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb.first_stage"]
+reason = "the APB reset pin, synchronized by two flops on assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_control.calibration_request", "u_apb_control.command_request", "u_apb_control.u_calibration_responder.acknowledge", "u_apb_control.u_command_responder.acknowledge"]
+reason = "four-phase request and acknowledge of the command and calibration handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_control.apb_reset_q", "u_calibration.u_sequencer.reset_q"]
+reason = "each domain's timed reset, synchronized into the other domain as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_control.cal_tag", "u_apb_control.cal_target", "u_apb_control.phasor", "u_apb_control.command_kind", "u_apb_control.command_operand", "u_apb_control.window_data"]
+reason = "configuration and command operands, held stable by the APB side while their request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_kernel_bank.window_read_data", "u_calibration.u_capture.capture_read_data", "u_apb_control.u_command_responder.response_error", "u_apb_control.u_calibration_responder.response_error", "u_apb_control.u_calibration_responder.response_wrote", "u_apb_control.u_calibration_responder.response_aborted", "u_apb_control.u_calibration_responder.response_short_burst", "u_apb_control.u_calibration_responder.response_term_error", "u_apb_control.u_calibration_responder.response_cycles"]
+reason = "responses, held stable by the core side while its acknowledge is high"
