@@ -133,3 +133,25 @@ bench:
 ci: test-model bench place check-floorplan check-floorplan-fault signoff-early check-four-state check-four-state-fault
 	$(MAKE) --no-print-directory check-vt checks-netlist CHECKS_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-scan CHECKS_NETLIST=$(CHECKS_DIR)/3_place.v
+
+# hand-off views
+# GDS, netlist, SPEF and constraints come from the final stage as they are; the
+# LEF is written from the final database and the three Liberty views one corner
+# a session, from the constraints without the port driver.
+VIEWS = build/views
+
+.PHONY: views signoff
+views: final
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ladysmith_lin.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/ladysmith_lin.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/ladysmith_lin.spef
+	cp constraints/ladysmith_lin.sdc constraints/ladysmith_lin_func.sdc constraints/ladysmith_lin_shift.sdc $(VIEWS)/
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
+	$(MAKE) --no-print-directory check-views-write
+	for corner in SS TT FF; do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS)/ladysmith_lin_$$corner.lib; done
+
+# full sign-off from a clean checkout: every stage, the views, the command and the own checks
+signoff: views
+	status=0; $(SIGNOFF) --out build/signoff/ladysmith_lin -j $(NUM_CORES) || status=1; \
+		$(MAKE) --no-print-directory checks || status=1; exit $$status

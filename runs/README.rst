@@ -28,3 +28,13 @@ the record names sign-off. Ideal clocks before the clock tree.
      - not routed
      - 7,635
      - ``r01_trial_placement.rst``
+   * - r02
+     - d076464
+     - final, full sign-off
+     - -3.9
+     - -3.9
+     - +2.5 (func); -131 (shift)
+     - 0
+     - 0 router violations
+     - see record
+     - ``r02_first_routed.rst``

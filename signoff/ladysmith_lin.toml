@@ -126,6 +126,12 @@ from = ["u_apb_control.apb_reset_q", "u_calibration.u_sequencer.reset_q"]
 reason = "each domain's timed reset, synchronized into the other domain as a level"
 
 [[crossing]]
+scheme = "other"
+from = ["u_apb_control.*"]
+to = ["scan_out"]
+reason = "a chain that ends on a pclk flop reaches scan_out, which is read only in shift mode, where one tester clock drives both clocks"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_control.cal_tag", "u_apb_control.cal_target", "u_apb_control.phasor", "u_apb_control.command_kind", "u_apb_control.command_operand", "u_apb_control.window_data"]
 reason = "configuration and command operands, held stable by the APB side while their request is high"
