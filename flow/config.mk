@@ -64,6 +64,10 @@ export TOP_STRAP_PITCH_X TOP_STRAP_PITCH_Y NOTCH_WIDTH NOTCH_HEIGHT DIE_WIDTH DI
 # placement
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Repair aims at 80% of the slew and load limits, since pins repaired against the
+# estimates still came out up to 15% over the slew limit once routed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
