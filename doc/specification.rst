@@ -579,8 +579,11 @@ Floorplan and clocking
 The outline is an L, twice as wide as tall, with a notch at the north-west corner
 a quarter of the width by a third of the height. The notch holds the band's clock
 divider and deskew, so it has no row, cell, wire or strap. The clock pin sits on
-the notch's south face. The first synthesis fixes the die at 54% utilization;
-the plan's estimate is a 200 by 100 um bounding box with a 50 by 33 um notch.
+the notch's south face. The first synthesis fixed the die at 54% utilization
+of the L-shaped core (run r01): a bounding box of 224.64 by 108.00 um (24,261
+um2 of die) with a notch of 51.84 by 36.72 um, and a core 2.16 um inside the
+die edge. The width is a whole number of 17.28 um strap pitches, and the height
+a whole number of rows.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one flow run on the full design. Setup slack is at SS with 25 ps
+Each row is one flow run on the full design. ``signoff.csv`` holds the figures
+of the last full sign-off run, written by ``signoff run --record``. Setup slack is at SS with 25 ps
 uncertainty and 5% derate, hold at FF; both are the flow's own figures unless
 the record names sign-off. Ideal clocks before the clock tree.
 
@@ -38,3 +39,13 @@ the record names sign-off. Ideal clocks before the clock tree.
      - 0 router violations
      - see record
      - ``r02_first_routed.rst``
+   * - r03
+     - 47f029b (RTL of 27bf712)
+     - final, full sign-off
+     - +39.3
+     - 0
+     - +13.9 (func); -14.1 (shift)
+     - 0
+     - 0 router violations, DRC clean
+     - 8,369
+     - ``r03_balanced_trees.rst``

@@ -71,3 +71,39 @@ reads the netlist. The nets of this database were renamed to ``pclk_delayed_N``
 in place, and ``flow/post_cts.tcl`` now names them so; the DEF, netlist and SPEF
 written by the flow still carry the old names, so the checks read netlists
 written again from the database.
+
+Sign-off
+--------
+
+``signoff run signoff/ladysmith_lin.toml -D work=build/r03 --record --out
+build/signoff_r03_full -j 8``, about 11 minutes:
+
+::
+
+   OPEN  slack        33 of 36 items passed
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 4088 of 7111 registers' next states differ from the RTL
+         fail macros: 5 of 448 macro inputs differ from the RTL: ... u_macro/ce_in
+   PASS  gatesim      22 of 22 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed   (0.917% VDD, 0.990% VSS)
+   SIGNOFF FAIL ladysmith_lin (not signed off): 26 passed; failed: rtl; open: slack
+
+Every other check passed: lock, design, bench, coverage (98.1% of lines, 96.8%
+of branches), mutants (29 of 30, 20 of 20 in control), size, structure,
+crossings, placement, macros, grid, routing, power (57.1 mW at TT), lvs,
+corners, parasitics, clocks (port registers within 17.5 ps of the mean, clock
+slew 50.1 ps), electrical, sdc, constrained, exceptions and goals. The figures
+are in ``runs/signoff.csv``, which the command wrote.
+
+The ``rtl`` comparison showed nearly the same figure on r02 (4,086 registers),
+whose RTL differed, while equivalence and gate-level simulation of every bench
+run pass on both netlists. Its cause is not found yet.
+
+The project's own checks on this database (``make checks``): scan shift through
+8 chains and 7,210 flops without a mismatch, four-state reset without an unknown
+output, SLVT 4.20% of 64,466 cells, clock insertion 274.2 ps and skew 39.4 ps.
+The Liberty views missed flat timing by up to 37.3 ps on output ports, and the
+abutted pair passed through those views (SS setup 491.6 ps and hold 240.4 ps,
+FF 644.0 ps and 117.0 ps), which leaves the pair open until the views match.
