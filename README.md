@@ -83,7 +83,7 @@ It runs `make ci`: the reference model's tests, `signoff run` with lock,
 design, bench, coverage and mutants, the flow through placement, the floorplan
 and scan check with its failure demonstration, `signoff run --early` on the
 placed database, the four-state reset simulation, the SLVT share and the scan
-shift simulation on the placed netlist. It takes about 30 minutes on 8 cores.
+shift simulation on the placed netlist. It took 13 minutes on this machine (8 cores) from a clean clone.
 
 ## Build
 
