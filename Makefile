@@ -7,6 +7,7 @@ export FLOW_HOME
 
 DESIGN_CONFIG = $(CURDIR)/flow/config.mk
 RESULTS = $(WORK)/results/asap7/ladysmith_lin/base
+SIGNOFF = signoff run signoff/ladysmith_lin.toml
 STAMPS = $(WORK)/stamps
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add to it.
@@ -110,7 +111,7 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	else echo "check_floorplan failed on the moved macro, as it must"; fi
 
 signoff-early: $(RESULTS)/3_place.odb
-	signoff run signoff/ladysmith_lin.toml --early $< --out build/signoff_early -j $(NUM_CORES)
+	$(SIGNOFF) --early $< --out build/signoff_early -j $(NUM_CORES)
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
@@ -120,7 +121,6 @@ include checks.mk
 # continuous integration
 # The bench and the model run first because they take a minute; the flow then
 # stops at placement, where the floorplan, scan and constraint checks read it.
-SIGNOFF = signoff run signoff/ladysmith_lin.toml
 CI_ONLY ?= lock,design,bench
 
 .PHONY: ci test-model bench
@@ -149,7 +149,7 @@ views: final
 	cp constraints/ladysmith_lin.sdc constraints/ladysmith_lin_func.sdc constraints/ladysmith_lin_shift.sdc $(VIEWS)/
 	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
 	$(MAKE) --no-print-directory check-views-write
-	for corner in SS TT FF; do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS)/ladysmith_lin_$$corner.lib; done
+	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS)/ladysmith_lin_$$corner.lib; done
 
 # full sign-off from a clean checkout: every stage, the views, the command and the own checks
 signoff: views
