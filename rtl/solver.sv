@@ -206,10 +206,10 @@ module solver #(
   logic [5:0]               shift_b;
 
   // values carried along stages 2 to 8
-  logic signed [13:0]       exponent_pipe [3:8];
-  logic signed [15:0]       carry_pipe [2:8];
-  logic                     overflow_pipe [2:8];
-  logic                     negative_pipe [2:8];
+  logic signed [13:0]       exponent_pipe [9];
+  logic signed [15:0]       carry_pipe [9];
+  logic                     overflow_pipe [9];
+  logic                     negative_pipe [9];
 
   // stage 5
   logic signed [31:0]       aligned_a;
