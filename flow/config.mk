@@ -40,6 +40,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(RVT_LIBS_FAST)
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 1
