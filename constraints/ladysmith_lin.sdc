@@ -98,8 +98,12 @@ if {$sdc_mode eq "func"} {
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]
     # bound of the opposite direction, for the same reason
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
-    # hold across the asynchronous boundary is not checked
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-    # same for the opposite direction
-    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    # Shift mode times both clocks together, so the flow, which reads these constraints
+    # without a test pin value, keeps hold across the boundary and repairs it.
+    if {[info exists scan_pin_value]} {
+        # hold across the asynchronous boundary is not checked
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+        # same for the opposite direction
+        set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    }
 }
