@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = flow/outline.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/route.mk flow/fill.tcl
-FINAL_INPUTS = flow/layer_rc.tcl
+FINAL_INPUTS = flow/pre_final_report.tcl
 
 .PHONY: all synth floorplan place cts grt route final image check-floorplan check-floorplan-fault signoff-early clean FORCE
 all: place

@@ -75,7 +75,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 
 # Settings of the clock tree and routing stages stand in files of their own, which
 # the Makefile hashes with those stages, so that a change there reruns no synthesis.
