@@ -122,7 +122,7 @@ reason = "four-phase request and acknowledge of the command and calibration hand
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_control.apb_reset_q", "u_calibration.u_sequencer.reset_q"]
+from = ["u_apb_control.apb_reset_q", "u_apb_control.core_reset_q"]
 reason = "each domain's timed reset, synchronized into the other domain as a level"
 
 [[crossing]]

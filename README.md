@@ -14,47 +14,35 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ## Status
 
-The block is **not signed off**. The figures below come from run r03 (flow
-commit 47f029b, RTL of 27bf712), sign-off on its routed database
-(`signoff run signoff/ladysmith_lin.toml -D work=build/r03 --record`):
-SIGNOFF FAIL, with 26 checks passing, `slack` open (shift-mode hold) and `rtl`
-failing. The RTL is not frozen yet, because the `rtl` comparison is not
-understood. Open items stand in `signoff/pending`.
+RTL frozen at commit 16a881a. Outline from 54% utilization: die bounding box
+224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-| Target | Limit | Measured (r03) | Source | State |
+Run r04 (flow and RTL of commit 4aa2553, `make final WORK=build/r04`, sign-off
+`signoff run signoff/ladysmith_lin.toml -D work=build/r04 --record`): 26 checks
+pass, among them rtl, equiv, gatesim, drc, lvs, routing, clocks, electrical, ir
+and power. Slack passes in both modes at every corner (func setup +46.2 ps at SS,
+func hold +14.6 ps at FF, shift hold +0.6 ps at FF). The run failed only on two
+configuration items, both mended after it: the pending row for slack, which no
+longer fails, was removed, and the crossing entry for the core reset names
+u_apb_control.core_reset_q, now a register of its own (`--only crossings` on r04
+passes). No full run has followed those two edits. The block is therefore not
+yet signed off. Still open: Liberty views against flat timing (r03: up to 37.3 ps
+on output ports) and the abutted pair that rests on them, both in
+`signoff/pending`; the ECO stage is not yet part of the flow.
+
+| Target | Limit | Measured (r04) | Source | State |
 | --- | --- | --- | --- | --- |
-| setup at SS, func | 0 ps | +39.3 ps | sign-off `slack` | met |
-| hold at FF, func | 0 ps | +13.9 ps | sign-off `slack` | met |
-| hold in shift (SS, TT, FF) | 0 ps | -1.7, -8.8, -14.1 ps on 2, 3, 68 endpoints | sign-off `slack` | open |
-| slew, capacitance, fanout | Liberty and SDC | no pin over | sign-off `electrical` | met |
-| clock insertion at SS | 350 ps | 274.2 ps | `make check-clock` | met |
-| clock skew at SS | 80 ps | 39.4 ps | `make check-clock` | met |
-| port registers from the mean arrival | 30 ps | 17.5 ps worst at SS | sign-off `clocks` | met |
-| SLVT share | 35% of cells | 4.2% | `make check-vt` | met |
-| static IR drop | 2% per rail | 0.92% VDD, 0.99% VSS (estimate: memory power from the stated figures) | sign-off `ir` | met |
-| chain latency | 3 stages | 3 | bench `workload` | met |
-| correction latency | 12 stages | 12 | bench `workload` | met |
-| calibration time | 8,192 cycles | 7,380 (port bound; the core counts 7,321) | bench `workload` | met |
-| correction throughput | 2 samples per cycle | 2.0 (25,034 in 12,517 cycles) | bench `workload` | met |
-| Liberty views against flat timing | 5 ps | up to 37.3 ps (output ports) | `make check-views` | open |
-| abutted pair, chain setup and hold at SS and FF | 0 ps | passes through the views | `make check-pair` | open (rests on the views) |
-| DRC, LVS, routing | no marker | clean | sign-off `drc`, `lvs`, `routing` | met |
-| bench, coverage, mutants, gate simulation | command's bars | pass; lines 98.1%, branches 96.8%; 29 of 30 mutants | sign-off | met |
-| equivalence, crossings, structure | | pass | sign-off | met |
-| RTL against the final netlist | | 4,088 registers differ in random runs | sign-off `rtl` | open |
-| scan shift through every chain | | 8 chains, 7,210 flops, no mismatch | `make check-scan` | met |
-| four-state reset | no unknown control output | none | `make check-four-state` | met |
-
-The first synthesis gave 56,323 cells against the plan's 52,000 (run r01); the
-die is 224.64 by 108.00 um with a notch of 51.84 by 36.72 um, at 53% utilization
-of the L-shaped core. Power on the bench's workload is 57.1 mW at TT (sign-off
-`power`). Paths through the memories are estimates, because the memories have
-a typical timing view only.
-
-Closed: the trial netlist at full size through placement, the first routed and
-filled database with GDS, a whole sign-off run on it, the project's own checks.
-Open: shift-mode hold, the `rtl` comparison, Liberty views that match flat
-timing (and with them the abutted pair), RTL freeze, ECO flow.
+| setup at SS, func | 0 ps | +46.2 ps | sign-off `slack` | met |
+| hold, func (SS, TT, FF) | 0 ps | +37.5, +24.0, +14.6 ps | sign-off `slack` | met |
+| hold, shift (SS, TT, FF) | 0 ps | +27.3, +12.1, +0.6 ps | sign-off `slack` | met |
+| clock insertion and skew at SS | 350 ps, 80 ps | 281.2 ps, 61.6 ps | `make check-clock` | met |
+| clock slew at TT | 60 ps | 58.1 ps | sign-off `clocks` | met |
+| SLVT share | 35% | 4.47% | `make check-vt` | met |
+| scan shift | | 8 chains, 7,423 flops, no mismatch | `make check-scan` | met |
+| power at TT | | 58.0 mW | sign-off `power` | |
+| RTL against the final netlist | | pass | sign-off `rtl` | met |
+| Liberty views against flat timing | 5 ps | r03: up to 37.3 ps | `make check-views` | open |
+| abutted pair | 0 ps | rests on the views | `make check-pair` | open |
 
 ## Documents
 
