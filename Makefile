@@ -117,6 +117,7 @@ clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)
 
 include checks.mk
+include flow/eco.mk
 
 # continuous integration
 # The bench and the model run first because they take a minute; the flow then
