@@ -122,3 +122,75 @@ proc port_declaration {name direction width} {
   }
   return "  $direction \[[expr {$width - 1}]:0\] $name;"
 }
+
+# Latest and earliest arrival at every output port, as {output source rf} -> {max min}.
+# The source is a data input for a combinational path, with the delay counted from
+# that input, or the launching clock for a register path. Inputs are set false for
+# the register paths, so this must be the last timing of a session.
+proc port_arcs {} {
+  set arcs {}
+  set inputs [all_inputs -no_clocks]
+  foreach input $inputs {
+    set source [get_full_name $input]
+    foreach rf {rise fall} {
+      foreach delay {max min} {
+        set ends [find_timing_paths -from $input -${rf}_to [all_outputs] -path_delay $delay \
+                    -group_path_count 10000 -endpoint_path_count 1]
+        foreach end $ends {
+          set points [get_property $end points]
+          set arrival [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          dict set arcs [list [get_full_name [get_property $end endpoint]] $source $rf] $delay $arrival
+        }
+      }
+    }
+  }
+
+  set_false_path -from $inputs
+  foreach clock [all_clocks] {
+    set source [get_name $clock]
+    foreach rf {rise fall} {
+      foreach delay {max min} {
+        set ends [find_timing_paths -from $clock -${rf}_to [all_outputs] -path_delay $delay \
+                    -group_path_count 10000 -endpoint_path_count 1]
+        foreach end $ends {
+          set arrival [get_property [lindex [get_property $end points] end] arrival]
+          dict set arcs [list [get_full_name [get_property $end endpoint]] $source $rf] $delay $arrival
+        }
+      }
+    }
+  }
+  return $arcs
+}
+
+proc write_arcs {path arcs} {
+  set output [open $path w]
+  dict for {key delays} $arcs {
+    foreach delay {max min} {
+      if {![dict exists $delays $delay]} {
+        dict set delays $delay none
+      }
+    }
+    puts $output "[join $key] [dict get $delays max] [dict get $delays min]"
+  }
+  close $output
+}
+
+# One instance of the block's view under the block's own constraints, with the early
+# view for min analysis where one is given. An SRAM view is read only because the
+# constraints derate the SRAM cells. With an ideal clock OpenSTA takes the view's
+# clock tree path delay off the required time, on top of the latency that the check
+# margins already hold, so the clock is propagated as it will be in the chip.
+proc read_view {netlist late {early ""}} {
+  if {$early eq ""} {
+    read_liberty $late
+  } else {
+    read_liberty -max $late
+    read_liberty -min $early
+  }
+  read_liberty [kit_dir]/lib/NLDM/fakeram_256x64.lib
+  read_verilog $netlist
+  link_design view_top
+  read_sdc $::env(CHECK_SDC)
+  model_constraints
+  set_propagated_clock [all_clocks]
+}
