@@ -85,37 +85,43 @@ check-clock-fault: $(CHECKS_SDC)
 	else echo "clock insertion failed with a delay cell on a leaf net, as it must"; fi
 
 # timing views against flat timing
-# Each view is written in a session of its own corner, with the flat slacks of the
-# same session beside it, in a folder named after the database. The pair check
-# reads the same views.
+# Each corner has a late view for max analysis and an early view for min, read by
+# read_liberty -max and -min. Both are written in a session of the corner's own,
+# with the flat slacks of the same session beside them, in a folder named after the
+# database. The pair check reads the same views.
 VIEW_CORNERS = SS TT FF
 VIEWS_DIR = $(CHECKS_DIR)/views/$(notdir $(basename $(CHECKS_DB)))
 VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)
 
+# The model's output arcs are moved to the flat arcs in a second session, which
+# times the model as written.
 check-views-write: $(CHECKS_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 		CHECK_CORNER=$$corner CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) $(VIEW_ENV) $(OPENROAD) scripts/view_write.tcl || exit 1; \
+		CHECK_CORNER=$$corner $(VIEW_ENV) sta -no_init -exit scripts/view_arcs.tcl || exit 1; \
 	done
 
-view_compare = CHECK_CORNER=$(1) CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(2).lib CHECK_FLAT=$(VIEWS_DIR)/flat_$(1).txt \
+view_compare = CHECK_CORNER=$(1) CHECK_FLAT=$(VIEWS_DIR)/flat_$(1).txt \
+	CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(2).lib CHECK_VIEW_EARLY=$(VIEWS_DIR)/ladysmith_lin_$(2)_early.lib \
 	$(VIEW_ENV) sta -no_init -exit scripts/view_compare.tcl
 
 check-views: check-views-write
-	@status=0; for corner in $(VIEW_CORNERS); do $(call view_compare,$$corner,$$corner) || status=1; done; exit $$status
+	@status=0; for corner in $(VIEW_CORNERS); do $(call view_compare,$${corner},$${corner}) || status=1; done; exit $$status
 
-# The FF view against SS flat timing must fail.
+# The FF views against SS flat timing must fail.
 check-views-fault: check-views-write
 	@if $(call view_compare,SS,FF); then \
-		echo "view check passed the FF view against SS timing"; exit 1; \
-	else echo "view check failed the FF view against SS timing, as it must"; fi
+		echo "view check passed the FF views against SS timing"; exit 1; \
+	else echo "view check failed the FF views against SS timing, as it must"; fi
 
 # abutted pair
 PAIR_CORNERS = SS FF
-pair_check = CHECK_CORNER=$(1) CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(1).lib $(VIEW_ENV) $(2) sta -no_init -exit scripts/pair_check.tcl
+pair_check = CHECK_CORNER=$(1) CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(1).lib CHECK_VIEW_EARLY=$(VIEWS_DIR)/ladysmith_lin_$(1)_early.lib \
+	$(VIEW_ENV) $(2) sta -no_init -exit scripts/pair_check.tcl
 
 check-pair: check-views-write
-	@status=0; for corner in $(PAIR_CORNERS); do $(call pair_check,$$corner) || status=1; done; exit $$status
+	@status=0; for corner in $(PAIR_CORNERS); do $(call pair_check,$${corner}) || status=1; done; exit $$status
 
 check-pair-fault: check-views-write
 	@if $(call pair_check,SS,CHECK_FAULT=1); then \

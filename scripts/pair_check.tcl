@@ -16,7 +16,9 @@ if {$basis eq ""} {
   exit 1
 }
 
-read_liberty $::env(CHECK_VIEW)
+# late and early views, as the chip reads them
+read_liberty -max $::env(CHECK_VIEW)
+read_liberty -min $::env(CHECK_VIEW_EARLY)
 set cell [lindex [get_lib_cells */ladysmith_lin] 0]
 if {$cell eq ""} {
   puts "abutted pair $corner: FAIL, no ladysmith_lin cell in $::env(CHECK_VIEW)"

@@ -25,18 +25,7 @@ if {$basis eq "" || [dict size $flat] == 0} {
 }
 
 # the view alone, under the same constraints
-# An SRAM view is read only because the constraints derate the SRAM cells.
-read_liberty $::env(CHECK_VIEW)
-read_liberty [kit_dir]/lib/NLDM/fakeram_256x64.lib
-read_verilog $work/view_top_$corner.v
-link_design view_top
-read_sdc $::env(CHECK_SDC)
-model_constraints
-
-# With an ideal clock OpenSTA takes the view's clock tree path delay off the
-# required time, on top of the latency that the check margins already hold, so the
-# clock is propagated here as it will be in the chip.
-set_propagated_clock [all_clocks]
+read_view $work/view_top_$corner.v $::env(CHECK_VIEW) $::env(CHECK_VIEW_EARLY)
 set view [port_slacks]
 
 # compare, with the worst difference of each port group

@@ -14,15 +14,24 @@ read_sdc $::env(CHECK_SDC)
 model_constraints
 set_propagated_clock [all_clocks]
 set basis "[read_parasitics] on [file tail $::env(CHECK_DB)]"
-write_timing_model -library_name ladysmith_lin_$corner -cell_name ladysmith_lin $work/ladysmith_lin_$corner.lib
+
+# timing model
+write_timing_model -library_name ladysmith_lin_$corner -cell_name ladysmith_lin $work/ladysmith_lin_${corner}_model.lib
 
 # flat slacks
+# write_timing_model sets the port loads aside, and a port net keeps the parasitics
+# that were reduced without them once the loads are back, which moved the flat
+# output slacks by up to 36 ps. The parasitics are therefore read again.
+read_parasitics
 set output [open $work/flat_$corner.txt w]
 puts $output "basis $basis"
 dict for {port slacks} [port_slacks] {
   puts $output "$port $slacks"
 }
 close $output
+
+# flat arcs, which the model's output arcs are moved to
+write_arcs $work/arcs_flat_$corner.txt [port_arcs]
 
 # wrapper around one instance of the view
 set bits {}
