@@ -150,7 +150,7 @@ views: final
 	cp constraints/ladysmith_lin.sdc constraints/ladysmith_lin_func.sdc constraints/ladysmith_lin_shift.sdc $(VIEWS)/
 	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
 	$(MAKE) --no-print-directory check-views-write
-	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS)/ladysmith_lin_$$corner.lib; done
+	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS_DIR)/ladysmith_lin_$${corner}_early.lib $(VIEWS)/; done
 
 # full sign-off from a clean checkout: every stage, the views, the command and the own checks
 signoff: views

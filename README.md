@@ -26,9 +26,8 @@ configuration items, both mended after it: the pending row for slack, which no
 longer fails, was removed, and the crossing entry for the core reset names
 u_apb_control.core_reset_q, now a register of its own (`--only crossings` on r04
 passes). No full run has followed those two edits. The block is therefore not
-yet signed off. Still open: Liberty views against flat timing (r03: up to 37.3 ps
-on output ports) and the abutted pair that rests on them, both in
-`signoff/pending`; the ECO stage is not yet part of the flow.
+yet signed off. The views and the abutted pair pass on r04, and `signoff/pending` is empty. The
+ECO stage (`make eco`) was proved on a copy of r03 only.
 
 | Target | Limit | Measured (r04) | Source | State |
 | --- | --- | --- | --- | --- |
@@ -41,8 +40,17 @@ on output ports) and the abutted pair that rests on them, both in
 | scan shift | | 8 chains, 7,423 flops, no mismatch | `make check-scan` | met |
 | power at TT | | 58.0 mW | sign-off `power` | |
 | RTL against the final netlist | | pass | sign-off `rtl` | met |
-| Liberty views against flat timing | 5 ps | r03: up to 37.3 ps | `make check-views` | open |
-| abutted pair | 0 ps | rests on the views | `make check-pair` | open |
+| Liberty views against flat timing | 5 ps | 0.0 ps on all 456 port checks at SS, TT and FF | `make check-views` on r04 | met |
+| abutted pair, chain setup and hold | 0 ps | SS 487.6 / 220.7 ps, FF 637.5 / 112.1 ps | `make check-pair` on r04 | met |
+
+Each corner has a late view (`ladysmith_lin_SS.lib`) and an early view
+(`ladysmith_lin_SS_early.lib`), read with `read_liberty -max` and `-min`. Their
+output arcs are set to flat arrivals at the interface loads, which are also the
+loads the check uses, so the 0.0 ps follows largely from how the arcs are made.
+At three times those loads `east_data`, `north_data` and `apb_*` stay within
+5 ps, but `scan_out` is off by 32 to 47 ps, because the long port wire is not in
+the driver's load slope. The views carry no on-chip-variation derate, so the
+integrator applies it.
 
 ## Documents
 
