@@ -17,17 +17,13 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 RTL frozen at commit 16a881a. Outline from 54% utilization: die bounding box
 224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-Run r04 (flow and RTL of commit 4aa2553, `make final WORK=build/r04`, sign-off
-`signoff run signoff/ladysmith_lin.toml -D work=build/r04 --record`): 26 checks
-pass, among them rtl, equiv, gatesim, drc, lvs, routing, clocks, electrical, ir
-and power. Slack passes in both modes at every corner (func setup +46.2 ps at SS,
-func hold +14.6 ps at FF, shift hold +0.6 ps at FF). The run failed only on two
-configuration items, both mended after it: the pending row for slack, which no
-longer fails, was removed, and the crossing entry for the core reset names
-u_apb_control.core_reset_q, now a register of its own (`--only crossings` on r04
-passes). No full run has followed those two edits. The block is therefore not
-yet signed off. The views and the abutted pair pass on r04, and `signoff/pending` is empty. The
-ECO stage (`make eco`) was proved on a copy of r03 only.
+The block is **signed off**: `signoff run signoff/ladysmith_lin.toml -D
+work=build/r04` gives SIGNOFF PASS (29 checks pass, none open) on run r04
+(`make final WORK=build/r04`, flow and RTL of commit 4aa2553), with the sign-off
+configuration of commit c1b8962. Slack passes in both modes at every corner
+(func setup +46.2 ps at SS, func hold +14.6 ps at FF, shift hold +0.6 ps at FF).
+`signoff/pending` is empty. The ECO stage (`make eco`) was proved on a copy of
+r03 only, and r04 did not need it.
 
 | Target | Limit | Measured (r04) | Source | State |
 | --- | --- | --- | --- | --- |
