@@ -14,9 +14,8 @@ ECO_SETUP_MARGIN ?= 10
 ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl constraints/ladysmith_lin.sdc \
 	constraints/ladysmith_lin_func.sdc constraints/ladysmith_lin_shift.sdc
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(abspath $(ECO_WORK)) NUM_CORES=$(NUM_CORES) \
-	RTL_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE)"
+# the flow's own call, with the last WORK_HOME on the command line taking effect
+ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK))
 ECO_SPEF = $(abspath $(ECO_RESULTS)/eco_source.spef)
 ECO_REPAIR = ECO_SPEF=$(ECO_SPEF) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
