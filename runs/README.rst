@@ -49,3 +49,13 @@ the record names sign-off. Ideal clocks before the clock tree.
      - 0 router violations, DRC clean
      - 8,369
      - ``r03_balanced_trees.rst``
+   * - r04
+     - 4aa2553 (RTL of 16a881a)
+     - final, SIGNOFF PASS
+     - +46.2
+     - 0
+     - +14.6 (func); +0.6 (shift)
+     - 0
+     - 0 router violations, DRC clean
+     - 8,588
+     - ``r04_registers_kept.rst``
