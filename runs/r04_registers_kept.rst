@@ -72,9 +72,9 @@ two items of its configuration only: the pending row for slack, under which
 nothing failed any more, and the crossing entry for the core reset, which named
 the register that synthesis had merged it into. After both edits (c1b8962)::
 
-    PASS  rtl          7 of 7 items passed, 569 s
-    PASS  slack        ...
-    PASS  crossings    9 of 9 items passed
+    PASS  rtl          7 of 7 items passed, 489 s
+    PASS  slack        36 of 36 items passed, 104 s
+    PASS  crossings    9 of 9 items passed, 74 s
     SIGNOFF PASS ladysmith_lin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Clock slew at 58.1 ps leaves 1.9 ps to the limit, and shift hold at FF 0.6 ps.
