@@ -25,7 +25,7 @@ configuration of commit c1b8962. Slack passes in both modes at every corner
 `signoff/pending` is empty. The ECO stage (`make eco`) was proved on a copy of
 r03 only, and r04 did not need it.
 
-| Target | Limit | Measured (r04) | Source | State |
+| Target | Limit | Measured (r04 at 4aa2553, sign-off configuration of c1b8962) | Source | State |
 | --- | --- | --- | --- | --- |
 | setup at SS, func | 0 ps | +46.2 ps | sign-off `slack` | met |
 | hold, func (SS, TT, FF) | 0 ps | +37.5, +24.0, +14.6 ps | sign-off `slack` | met |
@@ -36,6 +36,14 @@ r03 only, and r04 did not need it.
 | scan shift | | 8 chains, 7,423 flops, no mismatch | `make check-scan` | met |
 | power at TT | | 58.0 mW | sign-off `power` | |
 | RTL against the final netlist | | pass | sign-off `rtl` | met |
+| static IR drop | 2% per rail | 0.92% VDD, 0.99% VSS (memory power from the stated figures) | sign-off `ir` | met |
+| chain latency | 3 stages | 3 | bench `workload` | met |
+| correction latency | 12 stages | 12 | bench `workload` | met |
+| calibration time | 8,192 cycles | 7,380 | bench `workload` | met |
+| correction throughput | 2 samples per cycle | 2.0 (25,034 in 12,517 cycles) | bench `workload` | met |
+| DRC, LVS, routing | no marker | clean | sign-off `drc`, `lvs`, `routing` | met |
+| bench, coverage, mutants, gate simulation | command's bars | pass; lines 98.1%, branches 96.8%; 29 of 30 mutants | sign-off | met |
+| four-state reset | no unknown control output | none | `make check-four-state` (CI at d92160d) | met |
 | Liberty views against flat timing | 5 ps | 0.0 ps on all 456 port checks at SS, TT and FF | `make check-views` on r04 | met |
 | abutted pair, chain setup and hold | 0 ps | SS 487.6 / 220.7 ps, FF 637.5 / 112.1 ps | `make check-pair` on r04 | met |
 
