@@ -38,7 +38,11 @@ Views
 -----
 
 ``make views`` writes the GDS, the LEF, the netlist, the SPEF, the constraints
-and Liberty views at SS, TT and FF into ``build/views``. The LEF keeps the notch
-free of obstructions. The Liberty views do not yet match flat timing within
-5 ps on the output ports (see the README), so a chip-level hold check on
-``east_data`` must use flat timing until they do.
+and two Liberty views a corner at SS, TT and FF into ``build/views``. The LEF
+keeps the notch free of obstructions. The late view (``ladysmith_lin_SS.lib``) is
+read with ``read_liberty -max`` and the early view (``ladysmith_lin_SS_early.lib``)
+with ``read_liberty -min``. Their output arcs equal flat routed timing at the
+interface loads of the constraints (3 fF on ``east_*``, 10 fF elsewhere). At
+other loads the arcs follow the port driver's slope only, which holds within
+5 ps up to three times those loads except on ``scan_out``, which is off by 32 to
+47 ps there. The views carry no derate, so the chip applies its own.
