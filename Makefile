@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/outline.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
-CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/pclk_chain.tcl
 ROUTE_INPUTS = flow/route.mk flow/fill.tcl
 FINAL_INPUTS = flow/pre_final_report.tcl
 
