@@ -6,46 +6,11 @@ if {[info exists ::env(CHECK_FAULT)]} {
 }
 read_db $database_file
 
+source [file join [file dirname [info script]] floorplan_rules.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
 
-proc result {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "pass  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr failures
-  }
-}
-
-proc um {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
-
-proc box_um {box} {
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-
-proc overlap {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
-  return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
-}
-
-proc near {a b} {
-  return [expr {abs($a - $b) < 0.005}]
-}
-
-set die_width $::env(DIE_WIDTH)
-set die_height $::env(DIE_HEIGHT)
-set notch_width $::env(NOTCH_WIDTH)
-set notch_bottom [expr {$die_height - $::env(NOTCH_HEIGHT)}]
-set notch [list 0 $notch_bottom $notch_width $die_height]
 set margin $::env(CORE_MARGIN)
 set keepout $::env(MACRO_KEEPOUT)
 
@@ -246,32 +211,16 @@ proc pin_box {bterm} {
   return {}
 }
 
-set sides [dict create west_ west east_ east north_ north south_ south apb_ south scan_ south \
-             rst_n south pclk south presetn south clk notch]
 set misplaced {}
 set checked 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  set side ""
-  dict for {prefix edge} $sides {
-    if {[string match $prefix* $name] && ($prefix ne "clk" || $name eq "clk")} {
-      set side $edge
-    }
-  }
-  lassign [pin_box $bterm] x0 y0 x1 y1 layer
-  switch $side {
-    west {set good [expr {[near $x0 0] && $y1 <= $notch_bottom && $layer eq "M4"}]}
-    east {set good [expr {[near $x1 $die_width] && $y1 <= $notch_bottom && $layer eq "M4"}]}
-    north {set good [expr {[near $y1 $die_height] && $x0 >= $notch_width && $layer eq "M5"}]}
-    south {set good [expr {[near $y0 0] && $layer eq "M5"}]}
-    notch {set good [expr {[near $y1 $notch_bottom] && $x1 <= $notch_width && $layer eq "M5"}]}
-    default {set good 0}
-  }
-  incr checked
-  if {!$good} {
+  set shape [pin_box $bterm]
+  if {![pin_on_side [port_side $name] [lrange $shape 0 3] [lindex $shape 4]]} {
     lappend misplaced $name
   }
+  incr checked
 }
 result pin_sides [expr {[llength $misplaced] == 0}] "$checked ports, misplaced: [lrange $misplaced 0 7]"
 
@@ -305,7 +254,7 @@ foreach bterm [$block getBTerms] {
 set supply_layers [lsort -unique $supply_layers]
 result routing_layers [expr {$layers_good && $high_signals == 0}] \
   "signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), $high_signals signal pins above M7"
-result supply_pins [expr {$supply_layers eq "M9"}] "supply pins on [join $supply_layers {, }]"
+result supply_pins [expr {$supply_layers eq $supply_layer}] "supply pins on [join $supply_layers {, }]"
 
 # scan chains
 # Each chain is traced from its scan input through the scan pins to its scan output.
