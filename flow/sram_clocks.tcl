@@ -38,11 +38,74 @@ proc net_driver {net} {
   return "NULL"
 }
 
+# registers on branch nets
+# The tree builder leaves a cluster of one register on the branch net above its leaf
+# buffers, where the long wire and the buffer inputs gave that clock pin the worst slew
+# of the block and an arrival one stage early. Each such register is moved onto the
+# nearest leaf net below the same branch.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $registers] == 0 || [llength $buffers] == 0} {
+    continue
+  }
+
+  set leaves {}
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_register [$iterm getInst]]} {
+        lappend leaves $buffer
+        break
+      }
+    }
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $leaf]
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set leaf_net [[[lindex $nearest 1] findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts "branch registers: [[$iterm getInst] getName] from [$net getName] to [$leaf_net getName]"
+  }
+}
+
 # sram clock pins
 # An SRAM clock pin loads as much as fifty flops, so each SRAM gets a buffer of its
 # own beside the pin. The buffer is fed by the net that feeds the leaf buffer nearest
 # to the pin, which puts the SRAM at the depth of the registers around it.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach {inst_name net_name} $::sram_clocks {
