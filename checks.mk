@@ -88,13 +88,15 @@ check-clock-fault: $(CHECKS_SDC)
 # Each corner has a late view for max analysis and an early view for min, read by
 # read_liberty -max and -min. Both are written in a session of the corner's own,
 # with the flat slacks of the same session beside them, in a folder named after the
-# database. The pair check reads the same views.
+# database. Flat slacks are taken at the interface loads, at a half, three and four
+# times them, at input slews of 10 to 40 ps and under the block's derate, and the
+# view check compares each. The pair check reads the same views.
 VIEW_CORNERS = SS TT FF
 VIEWS_DIR = $(CHECKS_DIR)/views/$(notdir $(basename $(CHECKS_DB)))
 VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)
 
-# The model's output arcs are moved to the flat arcs in a second session, which
-# times the model as written.
+# The model's output tables are rebuilt from the flat arcs in a second session,
+# which times the model as written.
 check-views-write: $(CHECKS_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
@@ -102,7 +104,7 @@ check-views-write: $(CHECKS_SDC)
 		CHECK_CORNER=$$corner $(VIEW_ENV) sta -no_init -exit scripts/view_arcs.tcl || exit 1; \
 	done
 
-view_compare = CHECK_CORNER=$(1) CHECK_FLAT=$(VIEWS_DIR)/flat_$(1).txt \
+view_compare = CHECK_CORNER=$(1) CHECK_FLAT=$(VIEWS_DIR)/flat_$(1) \
 	CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(2).lib CHECK_VIEW_EARLY=$(VIEWS_DIR)/ladysmith_lin_$(2)_early.lib \
 	$(VIEW_ENV) sta -no_init -exit scripts/view_compare.tcl
 

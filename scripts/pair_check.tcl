@@ -6,13 +6,48 @@ source $root/scripts/timing_setup.tcl
 set corner $::env(CHECK_CORNER)
 set work $::env(CHECK_WORK)
 
-# the parasitics that the view was written from, as its flat slacks record them
-set basis ""
-set input [open $work/flat_$corner.txt]
-regexp {^basis (.*)$} [gets $input] -> basis
-close $input
-if {$basis eq ""} {
-  puts "abutted pair $corner: FAIL, no basis line in $work/flat_$corner.txt"
+# the parasitics that the view was written from, as its flat slacks record them,
+# and the capture term of the chain inputs
+# The views' check arcs hold the block's own clock insertion and input path without
+# derate, so the chip's derate leaves them as they are. What the block's derate
+# takes from the chain inputs' slack in flat timing is added to the uncertainty.
+proc flat_slacks {path} {
+  set slacks {}
+  set basis ""
+  set input [open $path]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^(basis|condition) } $line]} {
+      regexp {^basis (.*)$} $line -> basis
+      continue
+    }
+    dict set slacks [lindex $line 0] [lrange $line 1 2]
+  }
+  close $input
+  return [list $basis $slacks]
+}
+lassign [flat_slacks $work/flat_${corner}_x1.txt] basis plain
+lassign [flat_slacks $work/flat_${corner}_derate.txt] derated_basis derated
+if {$basis eq "" || $derated_basis ne $basis} {
+  puts "abutted pair $corner: FAIL, no basis line or two bases in $work/flat_${corner}_*.txt"
+  exit 1
+}
+set capture {setup 0.0 hold 0.0}
+set chain_inputs 0
+dict for {port slacks} $plain {
+  if {![string match west_data* $port]} {
+    continue
+  }
+  incr chain_inputs
+  foreach side {setup hold} plain_slack $slacks derated_slack [dict get $derated $port] {
+    if {$plain_slack eq "none" || $derated_slack eq "none"} {
+      puts "abutted pair $corner: FAIL, $port has no $side slack in flat timing"
+      exit 1
+    }
+    dict set capture $side [expr {max([dict get $capture $side], $plain_slack - $derated_slack)}]
+  }
+}
+if {$chain_inputs == 0} {
+  puts "abutted pair $corner: FAIL, no chain input in $work/flat_${corner}_x1.txt"
   exit 1
 }
 
@@ -64,9 +99,10 @@ close $output
 read_verilog $netlist
 link_design pair_top
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
-set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + [dict get $capture setup]}] [get_clocks clk]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $capture hold]}] [get_clocks clk]
 set_propagated_clock [all_clocks]
+chip_derate
 
 # A fault run gives the east instance's chain inputs a hold requirement of 1 ns,
 # longer than the west instance's clock to output, which must fail the hold check.
@@ -103,5 +139,7 @@ foreach delay {max min} check {setup hold} {
   lappend summary [format "%s %.1f ps" $check [lindex $worst 0]]
 }
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
-puts "abutted pair $corner: $verdict, chain [join $summary {, }] over $chain_width bits, uncertainty $setup_uncertainty/$hold_uncertainty ps; view from $basis"
+puts [format "abutted pair %s: %s, chain %s over %d bits, derate 5%%, uncertainty %d/%d ps with capture term %.1f/%.1f ps; view from %s" \
+        $corner $verdict [join $summary {, }] $chain_width $setup_uncertainty $hold_uncertainty \
+        [dict get $capture setup] [dict get $capture hold] $basis]
 exit $failed

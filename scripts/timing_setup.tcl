@@ -52,12 +52,49 @@ proc read_parasitics {} {
 # -ignore_clock_latency bound, which a model cannot carry, so the resets get plain
 # check arcs that the chip bounds itself, and crossings into or out of the ports are
 # left untimed in both, with no common period.
-proc model_constraints {} {
+proc model_constraints {{derate off}} {
   quiet 1010
-  unset_timing_derate
+  if {$derate eq "off"} {
+    unset_timing_derate
+  }
   unset_path_exceptions -from [get_ports {rst_n presetn}]
   foreach from {clk pclk} to {pclk clk} {
     unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
+# derate that the chip puts on every cell and net, the views included
+proc chip_derate {} {
+  foreach type {cell_delay net_delay} {
+    set_timing_derate -early -$type 0.95
+    set_timing_derate -late -$type 1.05
+  }
+}
+
+# Interface load of every output in fF, as the constraints set it, keyed by port.
+proc interface_loads {} {
+  set loads {}
+  foreach port [all_outputs] {
+    dict set loads $port [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+  }
+  return $loads
+}
+
+proc scale_loads {loads scale} {
+  return [dict map {port load} $loads {expr {$scale * $load}}]
+}
+
+proc port_names {loads} {
+  set named {}
+  dict for {port load} $loads {
+    dict set named [get_full_name $port] [format %.5f $load]
+  }
+  return $named
+}
+
+proc set_loads {loads} {
+  dict for {port load} $loads {
+    set_load $load $port
   }
 }
 
@@ -123,54 +160,93 @@ proc port_declaration {name direction width} {
   return "  $direction \[[expr {$width - 1}]:0\] $name;"
 }
 
-# Latest and earliest arrival at every output port, as {output source rf} -> {max min}.
-# The source is a data input for a combinational path, with the delay counted from
-# that input, or the launching clock for a register path. Inputs are set false for
-# the register paths, so this must be the last timing of a session.
-proc port_arcs {} {
+# Latest and earliest arrival at every output port, as {output source rf load slew}
+# -> {max min}, for each set of output loads and, on paths from a data input, each
+# input slew, and the port slews as {output rf load} -> {max min}. The source is a
+# data input for a combinational path, with the delay counted from that input, or
+# the launching clock for a register path. The register paths are found with every
+# exception from an input replaced by a false path, so this must be the last timing
+# of a session. A reduced port net keeps the load that it was reduced with, so a
+# flat session names a command that reads the parasitics again after each change.
+proc port_arcs {load_sets {input_slews 0} {reload {}}} {
   set arcs {}
+  set slews {}
   set inputs [all_inputs -no_clocks]
-  foreach input $inputs {
-    set source [get_full_name $input]
-    foreach rf {rise fall} {
-      foreach delay {max min} {
-        set ends [find_timing_paths -from $input -${rf}_to [all_outputs] -path_delay $delay \
-                    -group_path_count 10000 -endpoint_path_count 1]
-        foreach end $ends {
-          set points [get_property $end points]
-          set arrival [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-          dict set arcs [list [get_full_name [get_property $end endpoint]] $source $rf] $delay $arrival
+  set sources $inputs
+  foreach loads $load_sets {
+    set_loads $loads
+    if {$reload ne ""} {
+      {*}$reload
+    }
+    set named [port_names $loads]
+    foreach input_slew $input_slews {
+      set_input_transition $input_slew $inputs
+      set timed {}
+      foreach input $sources {
+        set source [get_full_name $input]
+        foreach rf {rise fall} {
+          foreach delay {max min} {
+            set ends [find_timing_paths -from $input -${rf}_to [all_outputs] -path_delay $delay \
+                        -group_path_count 10000 -endpoint_path_count 1]
+            foreach end $ends {
+              set points [get_property $end points]
+              set arrival [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+              set output [get_full_name [get_property $end endpoint]]
+              dict set arcs [list $output $source $rf [dict get $named $output] $input_slew] $delay $arrival
+              lappend timed $input
+            }
+          }
         }
       }
+      # later runs need only the inputs with a path to an output
+      set sources [lsort -unique $timed]
     }
-  }
+    set_input_transition [lindex $input_slews 0] $inputs
 
-  set_false_path -from $inputs
-  foreach clock [all_clocks] {
-    set source [get_name $clock]
-    foreach rf {rise fall} {
-      foreach delay {max min} {
-        set ends [find_timing_paths -from $clock -${rf}_to [all_outputs] -path_delay $delay \
-                    -group_path_count 10000 -endpoint_path_count 1]
-        foreach end $ends {
-          set arrival [get_property [lindex [get_property $end points] end] arrival]
-          dict set arcs [list [get_full_name [get_property $end endpoint]] $source $rf] $delay $arrival
+    dict for {output load} $loads {
+      set name [get_full_name $output]
+      foreach rf {rise fall} {
+        foreach delay {max min} {
+          dict set slews [list $name $rf [dict get $named $name]] $delay [get_property $output slew_${delay}_$rf]
         }
       }
     }
+
+    set_false_path -from $inputs
+    foreach clock [all_clocks] {
+      set source [get_name $clock]
+      foreach rf {rise fall} {
+        foreach delay {max min} {
+          set ends [find_timing_paths -from $clock -${rf}_to [all_outputs] -path_delay $delay \
+                      -group_path_count 10000 -endpoint_path_count 1]
+          foreach end $ends {
+            set arrival [get_property [lindex [get_property $end points] end] arrival]
+            set output [get_full_name [get_property $end endpoint]]
+            dict set arcs [list $output $source $rf [dict get $named $output] [lindex $input_slews 0]] $delay $arrival
+          }
+        }
+      }
+    }
+    unset_path_exceptions -from $inputs
   }
-  return $arcs
+  return [list $arcs $slews]
 }
 
-proc write_arcs {path arcs} {
+# One line an arc, load and input slew: output, source, rf, load, input slew, latest
+# and earliest arrival, latest and earliest slew at the output.
+proc write_arcs {path measured} {
+  lassign $measured arcs slews
   set output [open $path w]
   dict for {key delays} $arcs {
+    lassign $key port source rf load
+    set values {}
     foreach delay {max min} {
-      if {![dict exists $delays $delay]} {
-        dict set delays $delay none
-      }
+      lappend values [expr {[dict exists $delays $delay] ? [dict get $delays $delay] : "none"}]
     }
-    puts $output "[join $key] [dict get $delays max] [dict get $delays min]"
+    foreach delay {max min} {
+      lappend values [dict get $slews [list $port $rf $load] $delay]
+    }
+    puts $output "[join $key] [join $values]"
   }
   close $output
 }
