@@ -147,7 +147,8 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ladysmith_lin.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/ladysmith_lin.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/ladysmith_lin.spef
-	cp constraints/ladysmith_lin.sdc constraints/ladysmith_lin_func.sdc constraints/ladysmith_lin_shift.sdc $(VIEWS)/
+	$(MAKE) --no-print-directory view-sdc
+	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(SDC_MODES),$(call sdc_copy,$(mode),$(corner)))) $(VIEWS)/
 	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
 	$(MAKE) --no-print-directory check-views-write
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS_DIR)/ladysmith_lin_$${corner}_early.lib $(VIEWS)/; done

@@ -129,3 +129,37 @@ check-pair-fault: check-views-write
 	@if $(call pair_check,SS,CHECK_FAULT=1); then \
 		echo "pair check passed a 1 ns hold requirement"; exit 1; \
 	else echo "pair check failed a 1 ns hold requirement, as it must"; fi
+
+# stand-alone constraints
+# The committed constraints source the sign-off command's helper for the mean clock
+# arrival. Each mode and corner gets a copy with the register pin that the helper
+# chose written in, and the copy must give the same port slacks without it.
+SDC_MODES = func shift
+SDC_DIR = $(CHECKS_DIR)/sdc_standalone/$(notdir $(basename $(CHECKS_DB)))
+SDC_ENV = CHECK_WORK=$(SDC_DIR) CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF)
+sdc_copy = $(SDC_DIR)/ladysmith_lin_$(1)_$(2).sdc
+
+.PHONY: view-sdc check-sdc check-sdc-fault
+view-sdc:
+	@mkdir -p $(SDC_DIR)
+	for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
+		CHECK_CORNER=$$corner CHECK_MODE=$$mode $(SDC_ENV) $(OPENROAD) scripts/sdc_arrival.tcl || exit 1; \
+		python3 scripts/sdc_standalone.py constraints/ladysmith_lin_$$mode.sdc $(SDC_DIR)/sdc_$${mode}_$$corner.txt \
+			--corner $$corner --output $(call sdc_copy,$$mode,$$corner) || exit 1; \
+	done; done
+
+sdc_compare = CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_COPY=$(3) $(SDC_ENV) $(OPENROAD) scripts/sdc_compare.tcl
+
+check-sdc: view-sdc
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
+		$(call sdc_compare,$$mode,$$corner,$(call sdc_copy,$$mode,$$corner)) || status=1; \
+	done; done; exit $$status
+
+# A copy whose port delays count from the ideal clock edge, as the helper gives
+# before the tree, must fail at SS.
+check-sdc-fault: view-sdc
+	python3 scripts/sdc_standalone.py constraints/ladysmith_lin_func.sdc $(SDC_DIR)/sdc_func_SS.txt \
+		--corner SS --output $(SDC_DIR)/fault_func_SS.sdc --fault
+	@if $(call sdc_compare,func,SS,$(SDC_DIR)/fault_func_SS.sdc); then \
+		echo "constraint check passed a copy without the mean arrival"; exit 1; \
+	else echo "constraint check failed a copy without the mean arrival, as it must"; fi
