@@ -12,16 +12,13 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test mode
-if {[info exists scan_pin_value]} {
-    # the mode holds both test pins, 0 in func and 1 in shift
-    set_case_analysis $scan_pin_value [get_ports {scan_en scan_mode}]
+if {$sdc_mode eq "shift"} {
+    # scan_mode passes the reset pins straight to the flops and is held by the tester
+    # through every scan pattern, so it is held at 1
+    set_case_analysis 1 [get_ports scan_mode]
 } else {
-    # The flow leaves scan_en free so that shift paths get hold repair, and holds
-    # scan_mode, which only selects the tester's reset, at its functional value.
-    set_case_analysis 0 [get_ports scan_mode]
-    # scan_en settles tester cycles before a shift or capture starts and is held in
-    # both sign-off modes, so its setup to every scan enable is left out of repair
-    set_false_path -setup -from [get_ports scan_en]
+    # both test pins are held low in functional operation
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # drivers and loads
@@ -69,7 +66,8 @@ set_output_delay {*}$apb_edge -max 4000 [get_ports {apb_prdata* apb_pready apb_p
 set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # tester
-# scan ports are budgeted 40% of the core period, which is 4 ns at the shift rate
+# Scan ports are budgeted 40% of the core period, which is 4 ns at the shift rate.
+# In shift, scan_en is timed from the port to every scan enable and clock gate test pin.
 set test_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_edge -max $test_budget [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_mode scan_in*}]
@@ -98,12 +96,8 @@ if {$sdc_mode eq "func"} {
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]
     # bound of the opposite direction, for the same reason
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
-    # Shift mode times both clocks together, so the flow, which reads these constraints
-    # without a test pin value, keeps hold across the boundary and repairs it.
-    if {[info exists scan_pin_value]} {
-        # hold across the asynchronous boundary is not checked
-        set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-        # same for the opposite direction
-        set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-    }
+    # hold across the asynchronous boundary is not checked
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    # same for the opposite direction
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 }

@@ -570,8 +570,66 @@ Scan
 Every flop except the reset synchronizers is swapped to a scan flop (SDFH) after
 synthesis and stitched by placement into eight balanced chains from
 ``scan_in[i]`` to ``scan_out[i]``. A lockup latch is inserted wherever a chain
-passes from one clock to the other. In mode ``shift`` both clocks run at 10 ns
-and are timed together, with ``scan_en`` and ``scan_mode`` held at 1.
+passes from one clock to the other.
+
+Timing modes
+~~~~~~~~~~~~
+
+The block is timed in two modes, each at SS, TT and FF. Both read the same
+constraints, which differ by mode as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_mode``
+     - ``scan_en``
+   * - ``func``
+     - 833 ps
+     - 10 ns, asynchronous to ``clk``
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns, timed together with ``clk``
+     - 1
+     - timed from the port
+
+In ``shift`` the tester drives ``scan_en`` as an input with a budget of 4 ns
+after the clock, like the other scan ports. Its path through the buffer tree to
+every scan flop's enable and every clock gate's test enable is therefore timed,
+and the mode covers both the shift and the capture cycles at the tester's rate.
+
+Every timing exception and its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - ``func``
+     - ``scan_en`` and ``scan_mode`` held at 0
+     - Both test pins are low in functional operation.
+   * - ``shift``
+     - ``scan_mode`` held at 1
+     - The tester holds it through every pattern, and it selects the reset
+       pins in place of the synchronizers.
+   * - ``shift``
+     - ``rst_n`` and ``presetn`` held at 1
+     - The tester holds both resets inactive, because ``scan_mode`` passes
+       the reset pins straight to the flops.
+   * - ``func``
+     - maximum delay of 833 ps from ``rst_n`` and ``presetn``, with
+       ``-ignore_clock_latency``, and no hold check
+     - Both are asynchronous and go only to reset synchronizers.
+   * - ``func``
+     - maximum delay of 833 ps between ``clk`` and ``pclk`` in both
+       directions, with ``-ignore_clock_latency``, and no hold check
+     - The clocks are asynchronous, and every crossing passes a synchronizer
+       or carries data held stable behind one.
 
 Floorplan and clocking
 ----------------------
