@@ -145,14 +145,14 @@ view-sdc:
 	for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
 		CHECK_CORNER=$$corner CHECK_MODE=$$mode $(SDC_ENV) $(OPENROAD) scripts/sdc_arrival.tcl || exit 1; \
 		python3 scripts/sdc_standalone.py constraints/ladysmith_lin_$$mode.sdc $(SDC_DIR)/sdc_$${mode}_$$corner.txt \
-			--corner $$corner --output $(call sdc_copy,$$mode,$$corner) || exit 1; \
+			--corner $$corner --output $(call sdc_copy,$${mode},$${corner}) || exit 1; \
 	done; done
 
 sdc_compare = CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_COPY=$(3) $(SDC_ENV) $(OPENROAD) scripts/sdc_compare.tcl
 
 check-sdc: view-sdc
 	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
-		$(call sdc_compare,$$mode,$$corner,$(call sdc_copy,$$mode,$$corner)) || status=1; \
+		$(call sdc_compare,$$mode,$$corner,$(call sdc_copy,$${mode},$${corner})) || status=1; \
 	done; done; exit $$status
 
 # A copy whose port delays count from the ideal clock edge, as the helper gives
