@@ -1110,6 +1110,33 @@ module ladysmith_lin_tb;
     expect_entry(0, kernel_image[0], "entry 0 after an interrupted window write");
   endtask
 
+  // The kernel bank takes the kind of a window command one clk cycle after the core starts it.
+  // With clk slower than pclk, an apb reset and the next transfer's command (a capture read of
+  // word 0) fit into that cycle, and the started read must still read. The reset is held for
+  // 12 pclk cycles, longer than one slow clk cycle, because a shorter one can fall between two
+  // clk edges and never reach the core side of the handshake.
+  task automatic window_read_overtaken(int entry, int pclk_delay);
+    logic [31:0] value;
+    bit slave_error;
+    logic [127:0] pattern;
+    pattern = ~kernel_image[0];
+    for (int j = 0; j < 4; j++)
+      write_register(ADDR_WINDOW_DATA + 12'(4 * j), pattern[32 * j +: 32]);
+    apb_abort_on_reset = 1;
+    fork
+      apb_access(1, ADDR_WINDOW_CONTROL, 32'(entry), value, slave_error);
+      begin
+        repeat (pclk_delay) @(posedge pclk);
+        presetn_pulse(12);
+      end
+    join
+    apb_abort_on_reset = 0;
+    apb_access(0, ADDR_CAPTURE_LOW, 32'h0, value, slave_error);
+    wait_clk(4);
+    expect_entry(0, kernel_image[0], $sformatf("entry 0 after a window read overtaken %0d pclk cycles in",
+                                               pclk_delay));
+  endtask
+
   task automatic expect_capture(int word_index, logic [63:0] expected, string what);
     logic [31:0] low;
     logic [31:0] high;
@@ -1175,6 +1202,15 @@ module ladysmith_lin_tb;
     expect_entry(14, kernel_image[14], "target entry after a reset ARM");
     expect_entry(0, kernel_image[0], "entry 0 after a reset ARM");
     expect_status('0, 32'h17F, "STATUS after a burst without an armed calibration");
+
+    // window reads overtaken by an apb reset and a capture read, at offsets over three slow clk cycles
+    set_clk_period(SLOW_CLK_NS);
+    wait_clk(4);
+    for (int delay = 10; delay <= 44; delay++)
+      window_read_overtaken(3, delay);
+    set_clk_period(period_ns);
+    wait_clk(40);
+    expect_entry(3, kernel_image[3], "entry 3 after the overtaken window reads");
 
     // normal operation afterwards
     calibrate(CASE_WORKLOAD, 14);
