@@ -136,24 +136,26 @@ ci: test-model bench place check-floorplan check-floorplan-fault signoff-early c
 	$(MAKE) --no-print-directory check-scan CHECKS_NETLIST=$(CHECKS_DIR)/3_place.v
 
 # hand-off views
-# GDS, netlist, SPEF and constraints come from the final stage as they are; the
-# LEF is written from the final database and the three Liberty views one corner
-# a session, from the constraints without the port driver.
+# Every view comes from the hand-off database, which the ECO stage links in
+# $(HANDOFF). GDS, netlist, SPEF and constraints are copied as they are; the LEF is
+# written from the database and the three Liberty views one corner a session, from
+# the constraints without the port driver.
 VIEWS = build/views
 
 .PHONY: views signoff
-views: final
+views: eco
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/ladysmith_lin.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/ladysmith_lin.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/ladysmith_lin.spef
+	cp $(HANDOFF)/6_final.gds $(VIEWS)/ladysmith_lin.gds
+	cp $(HANDOFF)/6_final.v $(VIEWS)/ladysmith_lin.v
+	cp $(HANDOFF)/6_final.spef $(VIEWS)/ladysmith_lin.spef
 	$(MAKE) --no-print-directory view-sdc
 	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(SDC_MODES),$(call sdc_copy,$(mode),$(corner)))) $(VIEWS)/
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
+	VIEW_DB=$(HANDOFF)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
 	$(MAKE) --no-print-directory check-views-write
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS_DIR)/ladysmith_lin_$${corner}_early.lib $(VIEWS)/; done
 
-# full sign-off from a clean checkout: every stage, the views, the command and the own checks
+# full sign-off from a clean checkout: every stage, the ECO stage, the views, the
+# command and the own checks, all on the hand-off database
 signoff: views
-	status=0; $(SIGNOFF) --out build/signoff/ladysmith_lin -j $(NUM_CORES) || status=1; \
+	status=0; $(SIGNOFF) -D work=$(WORK) --out build/signoff/ladysmith_lin -j $(NUM_CORES) || status=1; \
 		$(MAKE) --no-print-directory checks || status=1; exit $$status

@@ -1,11 +1,12 @@
 # project checks beside sign-off
-# Each runs on the final database by default. CHECKS_DB, CHECKS_NETLIST and
-# CHECKS_SPEF point them at another stage, and an empty CHECKS_SPEF gives an
-# estimate from placement, which the scripts report as such.
+# Each runs on the hand-off database by default, which the ECO stage links in
+# $(HANDOFF). CHECKS_DB, CHECKS_NETLIST and CHECKS_SPEF point them at another stage,
+# and an empty CHECKS_SPEF gives an estimate from placement, which the scripts
+# report as such.
 CHECKS_DIR = build/checks
-CHECKS_DB ?= $(RESULTS)/6_final.odb
-CHECKS_NETLIST ?= $(RESULTS)/6_final.v
-CHECKS_SPEF ?= $(RESULTS)/6_final.spef
+CHECKS_DB ?= $(HANDOFF)/6_final.odb
+CHECKS_NETLIST ?= $(HANDOFF)/6_final.v
+CHECKS_SPEF ?= $(HANDOFF)/6_final.spef
 OPENROAD = openroad -no_init -exit -threads 4
 
 .PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-fault \

@@ -1,83 +1,11 @@
 utl::set_metrics_stage "eco_$::env(ECO_MODE)__{}"
-suppress_message STA 1212
-suppress_message STA 1140
-
-# libraries
-# Sign-off times the registers behind the ICG cells with scan_en held at 1, which the
-# kit's clock-gate views forbid by a 'when' condition. Copies without it are read
-# here, so that shift mode sees the same endpoints as sign-off.
-proc eco_libraries {files} {
-  set folder $::env(OBJECTS_DIR)/eco_lib
-  file mkdir $folder
-  set libraries {}
-  foreach file $files {
-    if {![string match *_SEQ_* [file tail $file]]} {
-      lappend libraries $file
-      continue
-    }
-    set copy $folder/[file tail $file]
-    set input [open $file]
-    set text [read $input]
-    close $input
-    regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text
-    set output [open $copy w]
-    puts -nonewline $output $text
-    close $output
-    lappend libraries $copy
-  }
-  return $libraries
-}
-
-set corners {SS TT FF}
-define_corners {*}$corners
-set corner_files [list SS $::env(SLOW_LIB_FILES) TT [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] \
-                    FF $::env(FAST_LIB_FILES)]
-foreach {corner files} $corner_files {
-  foreach library [eco_libraries $files] {
-    read_liberty -corner $corner $library
-  }
-}
-
-read_db $::env(ECO_INPUT_DB)
-set block [ord::get_db_block]
-set_dont_use $::env(DONT_USE_CELLS)
+source [file dirname [info script]]/eco_timing.tcl
 
 # routing state
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-
-# parasitics
-# The placement estimate comes first and only marks where new and changed nets take
-# their values from. The extracted values then replace it on every net that they name.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-
-# constraints of one mode
-# A second SDC read on top of this one would keep its case analysis and exceptions,
-# and the port delays refer to registers, so each mode has a session of its own.
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-
-proc worst_slack {side corner} {
-  set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner] { get_property $path slack }]
-  return [tcl::mathfunc::min {*}$slacks]
-}
-
-proc report_slack {label} {
-  foreach corner $::corners {
-    set misses [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
-                  -group_path_count 100000 -endpoint_path_count 1]
-    puts [format "eco %s %s %s: setup %.1f ps, hold %.1f ps, %d hold misses" $::env(ECO_MODE) $label \
-            $corner [worst_slack max $corner] [worst_slack min $corner] [llength $misses]]
-  }
-}
 
 report_slack before
 
@@ -90,19 +18,33 @@ foreach inst [$block getInsts] {
 # repair
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# ECO_FALLBACK_ONLY=1 skips repair_timing, so that the leftover repair below, which it
+# rarely reaches, can be tried on a copy.
+if {![info exists ::env(ECO_FALLBACK_ONLY)] || !$::env(ECO_FALLBACK_ONLY)} {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
 
 # leftover hold
 # repair_timing can give up on a few endpoints (RSZ-0064). Each of those gets hold
-# buffers right in front of its pin, one at a time, up to four.
+# buffers right in front of its pin, one at a time, up to four. The endpoints are
+# taken by name first, because an edit frees the timer's paths.
 set hold_cell [lindex $::env(HOLD_BUF_CELL) 0]
 set dbu [$block getDbUnitsPerMicron]
 set leftover 0
 foreach corner $corners {
+  set endpoints {}
   foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      puts "eco $::env(ECO_MODE): output [get_full_name $pin] left at [get_property $path slack] ps at $corner"
+    } else {
+      lappend endpoints [get_full_name $pin]
+    }
+  }
+  foreach name $endpoints {
+    set pin [get_pins $name]
     for {set count 0} {$count < 4} {incr count} {
       set slack [get_property [find_timing_paths -path_delay min -corner $corner -to $pin] slack]
       if {$slack >= $hold_margin} {
@@ -113,6 +55,11 @@ foreach corner $corners {
       insert_buffer -buffer_cell $hold_cell -load_pins $pin -location $location \
         -buffer_name eco_hold_$leftover -net_name eco_hold_net_$leftover
       incr leftover
+      set setup [get_property [find_timing_paths -path_delay max -to $pin] slack]
+      if {$setup < $setup_margin} {
+        puts "eco $::env(ECO_MODE): $name setup down to $setup ps, no more hold buffers there"
+        break
+      }
     }
   }
 }

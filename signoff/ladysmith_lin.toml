@@ -4,10 +4,11 @@ design = "design.json"
 [vars]
 work = "build/ladysmith_lin"
 
+# the hand-off database, final or repaired, as linked by make eco
 [files]
-synth = "$work/results/asap7/ladysmith_lin/base/1_2_yosys.v"
-odb = "$work/results/asap7/ladysmith_lin/base/6_final.odb"
-gds = "$work/results/asap7/ladysmith_lin/base/6_final.gds"
+synth = "$work/handoff/1_2_yosys.v"
+odb = "$work/handoff/6_final.odb"
+gds = "$work/handoff/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
