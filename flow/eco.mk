@@ -68,7 +68,7 @@ eco-repair: $(foreach mode,$(ECO_MODES),$(ECO_REPORTS)/eco_$(mode).txt)
 # hand-off
 # timing.txt lists the slacks in ps and names the database handed off. A repaired
 # database still under its margins is handed off, and sign-off judges it, but the
-# stage says so.
+# stage says so. The nested make takes the final stage as built, which it is by then.
 under_margin = awk '$$3 < $(ECO_SETUP_MARGIN) || $$4 < $(ECO_HOLD_MARGIN) { found = 1; print "under the margins:", $$0 } END { exit !found }'
 handoff_links = ln -srfn $(RESULTS)/1_2_yosys.v $(HANDOFF)/1_2_yosys.v && for file in $(HANDOFF_FILES); do \
 		test -e $(1)/$$file || { echo "missing $(1)/$$file"; exit 1; }; \
@@ -78,7 +78,7 @@ $(HANDOFF)/timing.txt: $(foreach mode,$(ECO_MODES),$(ECO_REPORTS)/source_$(mode)
 	@mkdir -p $(HANDOFF)
 	@{ echo "final $(RESULTS)"; echo "  mode corner setup_ps hold_ps"; sed 's/^/  /' $^; } > $@.new
 	@if $(under_margin) $^; then \
-		$(MAKE) --no-print-directory eco-repair || exit 1; \
+		$(MAKE) --no-print-directory eco-repair -o $(RESULTS)/6_final.gds || exit 1; \
 		{ echo "repaired $(ECO_RESULTS)"; sed 's/^/  /' $(ECO_REPORTS)/eco_*.txt; } >> $@.new; \
 		$(under_margin) $(ECO_REPORTS)/eco_*.txt || true; \
 		$(call handoff_links,$(ECO_RESULTS)); echo "handoff $(ECO_RESULTS)" >> $@.new; \
