@@ -8,3 +8,7 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill.tcl
 # gds
 # The platform streams the LVT and SLVT cells only.
 export ADDITIONAL_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# timing repair at global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
