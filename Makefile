@@ -137,9 +137,10 @@ ci: test-model bench place check-floorplan check-floorplan-fault signoff-early c
 
 # hand-off views
 # Every view comes from the hand-off database, which the ECO stage links in
-# $(HANDOFF). GDS, netlist, SPEF and constraints are copied as they are; the LEF is
-# written from the database and the three Liberty views one corner a session, from
-# the constraints without the port driver.
+# $(HANDOFF). GDS, netlist and SPEF are copied as they are, and the constraints as
+# stand-alone copies, one a mode and corner; the LEF is written from the database
+# and the three Liberty views one corner a session, from the constraints without
+# the port driver.
 VIEWS = build/views
 
 .PHONY: views signoff
