@@ -89,9 +89,9 @@ check-clock-fault: $(CHECKS_SDC)
 # Each corner has a late view for max analysis and an early view for min, read by
 # read_liberty -max and -min. Both are written in a session of the corner's own,
 # with the flat slacks of the same session beside them, in a folder named after the
-# database. Flat slacks are taken at the interface loads, at a half, three and four
-# times them, at input slews of 10 to 40 ps and under the block's derate, and the
-# view check compares each. The pair check reads the same views.
+# database. Flat slacks are taken at the interface loads, at 0.5, 2.5, 3 and 4 times
+# them, at input slews of 10 to 40 ps and under the block's derate, and the view
+# check compares each. The pair check reads the same views.
 VIEW_CORNERS = SS TT FF
 VIEWS_DIR = $(CHECKS_DIR)/views/$(notdir $(basename $(CHECKS_DB)))
 VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)
