@@ -13,3 +13,19 @@ proc odb::dbObstruction_destroy {obstruction} {
     odb::dbObstruction_destroy_any $obstruction
   }
 }
+
+# slack of both modes
+# The stock report reads the extracted parasitics once for all corners, where sign-off
+# reads them one corner at a time. Ahead of its metrics they are read again by corner
+# and both modes are reported, which leaves the functional constraints loaded.
+source [file dirname [info script]]/modes.tcl
+rename report_metrics report_metrics_stock
+proc report_metrics {stage when args} {
+  if {$stage == 6} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+    report_modes final {}
+  }
+  report_metrics_stock $stage $when {*}$args
+}
