@@ -22,9 +22,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/outline.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
-CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/pclk_chain.tcl
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/pclk_chain.tcl flow/modes.tcl
+GRT_INPUTS = flow/route.mk flow/grt_repair.tcl flow/grt_report.tcl flow/modes.tcl
 ROUTE_INPUTS = flow/route.mk flow/fill.tcl
-FINAL_INPUTS = flow/pre_final_report.tcl
+FINAL_INPUTS = flow/pre_final_report.tcl flow/modes.tcl
 
 .PHONY: all synth floorplan place cts grt route final image check-floorplan check-floorplan-fault signoff-early clean FORCE
 all: place
@@ -58,6 +59,9 @@ $(STAMPS)/place.hash: FORCE
 $(STAMPS)/cts.hash: FORCE
 	$(call stamp,$(CTS_INPUTS))
 
+$(STAMPS)/grt.hash: FORCE
+	$(call stamp,$(GRT_INPUTS))
+
 $(STAMPS)/route.hash: FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
@@ -79,7 +83,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.hash
 
 # Global routing stops here on its own target, so that its congestion and slack can
 # be read before the long detailed route starts.
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.hash
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.hash

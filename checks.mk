@@ -11,10 +11,11 @@ OPENROAD = openroad -no_init -exit -threads 4
 
 .PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-fault \
 	check-views check-views-fault check-pair check-pair-fault \
-	check-vt check-vt-fault check-clock check-clock-fault
+	check-vt check-vt-fault check-clock check-clock-fault check-abutment check-abutment-fault
 
-checks: check-scan check-four-state check-vt check-clock check-views check-pair
-checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault check-views-fault check-pair-fault
+checks: check-scan check-four-state check-vt check-clock check-views check-pair check-sdc check-abutment
+checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault check-views-fault check-pair-fault \
+	check-sdc-fault check-abutment-fault
 
 # No check depends on a database as a make target, so a check never starts a
 # stage of the flow. A missing database or netlist fails the check instead.
@@ -100,10 +101,11 @@ VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)
 # which times the model as written.
 check-views-write: $(CHECKS_SDC)
 	@mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-		CHECK_CORNER=$$corner CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) $(VIEW_ENV) $(OPENROAD) scripts/view_write.tcl || exit 1; \
-		CHECK_CORNER=$$corner $(VIEW_ENV) sta -no_init -exit scripts/view_arcs.tcl || exit 1; \
-	done
+	@for corner in $(VIEW_CORNERS); do \
+		{ CHECK_CORNER=$$corner CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) $(VIEW_ENV) $(OPENROAD) scripts/view_write.tcl && \
+		  CHECK_CORNER=$$corner $(VIEW_ENV) sta -no_init -exit scripts/view_arcs.tcl; } > $(VIEWS_DIR)/write_$$corner.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in $(VIEW_CORNERS); do tail -n 20 $(VIEWS_DIR)/write_$$corner.log; done; exit $$status
 
 view_compare = CHECK_CORNER=$(1) CHECK_FLAT=$(VIEWS_DIR)/flat_$(1) \
 	CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(2).lib CHECK_VIEW_EARLY=$(VIEWS_DIR)/ladysmith_lin_$(2)_early.lib \
@@ -140,14 +142,15 @@ SDC_DIR = $(CHECKS_DIR)/sdc_standalone/$(notdir $(basename $(CHECKS_DB)))
 SDC_ENV = CHECK_WORK=$(SDC_DIR) CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF)
 sdc_copy = $(SDC_DIR)/ladysmith_lin_$(1)_$(2).sdc
 
-.PHONY: view-sdc check-sdc check-sdc-fault
+.PHONY: view-sdc check-sdc check-sdc-fault port-table
 view-sdc:
 	@mkdir -p $(SDC_DIR)
-	for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
-		CHECK_CORNER=$$corner CHECK_MODE=$$mode $(SDC_ENV) $(OPENROAD) scripts/sdc_arrival.tcl || exit 1; \
-		python3 scripts/sdc_standalone.py constraints/ladysmith_lin_$$mode.sdc $(SDC_DIR)/sdc_$${mode}_$$corner.txt \
-			--corner $$corner --output $(call sdc_copy,$${mode},$${corner}) || exit 1; \
-	done; done
+	@for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
+		{ CHECK_CORNER=$$corner CHECK_MODE=$$mode $(SDC_ENV) $(OPENROAD) scripts/sdc_arrival.tcl && \
+		  python3 scripts/sdc_standalone.py constraints/ladysmith_lin_$$mode.sdc $(SDC_DIR)/sdc_$${mode}_$$corner.txt \
+			--corner $$corner --output $(call sdc_copy,$${mode},$${corner}); } > $(SDC_DIR)/copy_$${mode}_$$corner.log 2>&1 & \
+	done; done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do tail -n 5 $(SDC_DIR)/copy_$${mode}_$$corner.log; done; done; exit $$status
 
 sdc_compare = CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_COPY=$(3) $(SDC_ENV) $(OPENROAD) scripts/sdc_compare.tcl
 
@@ -164,3 +167,23 @@ check-sdc-fault: view-sdc
 	@if $(call sdc_compare,func,SS,$(SDC_DIR)/fault_func_SS.sdc); then \
 		echo "constraint check passed a copy without the mean arrival"; exit 1; \
 	else echo "constraint check failed a copy without the mean arrival, as it must"; fi
+
+# abutment geometry from the hand-off LEF
+ABUTMENT_LEF ?= $(VIEWS)/ladysmith_lin.lef
+ABUTMENT_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/abutment_check.tcl
+
+check-abutment:
+	$(ABUTMENT_CHECK) ABUTMENT_LEF=$(abspath $(ABUTMENT_LEF)) RUN_LOG_NAME_STEM=abutment_check
+
+# A copy with the first west pin moved one M4 track (48 nm) north must fail.
+check-abutment-fault:
+	@mkdir -p $(CHECKS_DIR)/abutment_fault
+	awk '/^  PIN west_/ { pin = 1 } pin && !done && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; done = 1 } { print }' \
+		$(ABUTMENT_LEF) > $(CHECKS_DIR)/abutment_fault/ladysmith_lin.lef
+	@if $(ABUTMENT_CHECK) ABUTMENT_LEF=$(abspath $(CHECKS_DIR)/abutment_fault/ladysmith_lin.lef) RUN_LOG_NAME_STEM=abutment_check_fault; then \
+		echo "abutment check passed a west pin one track off its partner"; exit 1; \
+	else echo "abutment check failed on a west pin one track off its partner, as it must"; fi
+
+# port table of the integration notes, from the hand-off LEF
+port-table:
+	python3 scripts/port_table.py $(ABUTMENT_LEF) doc/ports.rst --run $(PORT_TABLE_RUN)
