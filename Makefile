@@ -160,7 +160,9 @@ views: eco
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS_DIR)/ladysmith_lin_$${corner}_early.lib $(VIEWS)/; done
 
 # full sign-off from a clean checkout: every stage, the ECO stage, the views, the
-# command and the own checks, all on the hand-off database
+# command and the own checks, all on the hand-off database. SIGNOFF_FLAGS passes
+# --record or --release to the command.
+SIGNOFF_FLAGS ?=
 signoff: views
-	status=0; $(SIGNOFF) -D work=$(WORK) --out build/signoff/ladysmith_lin -j $(NUM_CORES) || status=1; \
-		$(MAKE) --no-print-directory checks || status=1; exit $$status
+	status=0; $(SIGNOFF) -D work=$(WORK) --out build/signoff/ladysmith_lin -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) --no-print-directory checks checks-fault || status=1; exit $$status

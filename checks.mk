@@ -97,15 +97,24 @@ VIEW_CORNERS = SS TT FF
 VIEWS_DIR = $(CHECKS_DIR)/views/$(notdir $(basename $(CHECKS_DB)))
 VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)
 
+# Views and constraint copies are written once a database. Each writer keeps a
+# fingerprint of the database, the parasitics and its scripts, and writes again
+# only when that changes. A database is never a make target here, so that no check
+# starts a stage of the flow.
+fingerprint = stat -L -c '%n %s %Y' $(CHECKS_DB) $(CHECKS_SPEF) > $(1).new && sha256sum $(2) >> $(1).new && \
+	if cmp -s $(1).new $(1); then echo "$(1) is up to date"; rm $(1).new; exit 0; fi
+
 # The model's output tables are rebuilt from the flat arcs in a second session,
 # which times the model as written.
 check-views-write: $(CHECKS_SDC)
 	@mkdir -p $(VIEWS_DIR)
-	@for corner in $(VIEW_CORNERS); do \
+	@$(call fingerprint,$(VIEWS_DIR)/written,$(CHECKS_SDC) scripts/view_*.tcl scripts/view_liberty.py scripts/timing_setup.tcl) || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
 		{ CHECK_CORNER=$$corner CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) $(VIEW_ENV) $(OPENROAD) scripts/view_write.tcl && \
-		  CHECK_CORNER=$$corner $(VIEW_ENV) sta -no_init -exit scripts/view_arcs.tcl; } > $(VIEWS_DIR)/write_$$corner.log 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for corner in $(VIEW_CORNERS); do tail -n 20 $(VIEWS_DIR)/write_$$corner.log; done; exit $$status
+		  CHECK_CORNER=$$corner $(VIEW_ENV) sta -no_init -exit scripts/view_arcs.tcl; } > $(VIEWS_DIR)/write_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in $(VIEW_CORNERS); do tail -n 20 $(VIEWS_DIR)/write_$$corner.log; done; \
+	test $$status -eq 0 && mv $(VIEWS_DIR)/written.new $(VIEWS_DIR)/written
 
 view_compare = CHECK_CORNER=$(1) CHECK_FLAT=$(VIEWS_DIR)/flat_$(1) \
 	CHECK_VIEW=$(VIEWS_DIR)/ladysmith_lin_$(2).lib CHECK_VIEW_EARLY=$(VIEWS_DIR)/ladysmith_lin_$(2)_early.lib \
@@ -145,12 +154,14 @@ sdc_copy = $(SDC_DIR)/ladysmith_lin_$(1)_$(2).sdc
 .PHONY: view-sdc check-sdc check-sdc-fault port-table
 view-sdc:
 	@mkdir -p $(SDC_DIR)
-	@for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
+	@$(call fingerprint,$(SDC_DIR)/written,constraints/*.sdc scripts/sdc_arrival.tcl scripts/sdc_standalone.py) || exit 1; \
+	for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
 		{ CHECK_CORNER=$$corner CHECK_MODE=$$mode $(SDC_ENV) $(OPENROAD) scripts/sdc_arrival.tcl && \
 		  python3 scripts/sdc_standalone.py constraints/ladysmith_lin_$$mode.sdc $(SDC_DIR)/sdc_$${mode}_$$corner.txt \
-			--corner $$corner --output $(call sdc_copy,$${mode},$${corner}); } > $(SDC_DIR)/copy_$${mode}_$$corner.log 2>&1 & \
-	done; done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do tail -n 5 $(SDC_DIR)/copy_$${mode}_$$corner.log; done; done; exit $$status
+			--corner $$corner --output $(call sdc_copy,$${mode},$${corner}); } > $(SDC_DIR)/copy_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do tail -n 5 $(SDC_DIR)/copy_$${mode}_$$corner.log; done; done; \
+	test $$status -eq 0 && mv $(SDC_DIR)/written.new $(SDC_DIR)/written
 
 sdc_compare = CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_COPY=$(3) $(SDC_ENV) $(OPENROAD) scripts/sdc_compare.tcl
 
