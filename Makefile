@@ -98,9 +98,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # layout picture
 image: runs/ladysmith_lin_layout.png
 
-runs/ladysmith_lin_layout.png: $(RESULTS)/6_final.gds flow/layout_image.py
-	klayout -zz -r flow/layout_image.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd image=$@ -rd width=800
+# The hand-off GDS is a link, and the picture reads the DEF that lies beside its target.
+runs/ladysmith_lin_layout.png: $(WORK)/handoff/timing.txt flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$(realpath $(HANDOFF)/6_final.gds) -rd image=$@ -rd width=800
 
 # own checks
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl

@@ -5,7 +5,7 @@ from collections import deque
 
 import pya
 
-# Called as klayout -zz -r flow/layout_image.py -rd gds=... -rd layers=... -rd image=... -rd width=...
+# Called as klayout -zz -r flow/layout_image.py -rd gds=... -rd image=... -rd width=...
 width = int(width)
 
 # Cell placement, pins and connectivity come from the DEF that the final stage writes
@@ -211,12 +211,14 @@ for (unit, level), region in sorted(bins.items()):
     layer(("cells", unit, level), colour).insert(region.merged())
 
 # top straps, faint
+# The GDS has its own database unit (0.25 nm on this kit), so its shapes are scaled to the picture's.
 source = pya.Layout()
 source.read(gds)
 for strap_layer in (80, 90):
     index = source.find_layer(strap_layer, 0)
     if index is not None:
         straps = pya.Region(source.top_cell().begin_shapes_rec(index)).merged()
+        straps.transform(pya.ICplxTrans(source.dbu / layout.dbu))
         layer(("straps", strap_layer), 0x3a3a3a, fill=False).insert(straps)
 
 # outline and notch
