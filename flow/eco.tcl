@@ -1,12 +1,6 @@
 utl::set_metrics_stage "eco_$::env(ECO_MODE)__{}"
 source [file dirname [info script]]/eco_timing.tcl
 
-# routing state
-set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 report_slack before
 
 # cells as they stand

@@ -41,6 +41,16 @@ foreach corner $corners {
 read_db $::env(ECO_INPUT_DB)
 set block [ord::get_db_block]
 
+# routing state of a repair session
+# The incremental global route must start ahead of the parasitics, or repair_timing
+# finds them inconsistent (EST-0104).
+if {[info exists ::env(ECO_OUTPUT_DB)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
+
 # parasitics
 # The placement estimate comes first and only marks where new and changed nets take
 # their values from. The extracted values then replace it on every net that they name.
