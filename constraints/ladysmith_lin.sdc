@@ -1,4 +1,6 @@
-if {![info exists sdc_mode]} {
+# The flow reads this file without a mode, and the mode files set one.
+set flow_default [expr {![info exists sdc_mode]}]
+if {$flow_default} {
     set sdc_mode func
 }
 
@@ -16,6 +18,12 @@ if {$sdc_mode eq "shift"} {
     # scan_mode passes the reset pins straight to the flops and is held by the tester
     # through every scan pattern, so it is held at 1
     set_case_analysis 1 [get_ports scan_mode]
+} elseif {$flow_default} {
+    # Port buffering and repair skip an input under case analysis, so the flow's
+    # placement leaves scan_en free to give it a buffer tree. Its timing in shift
+    # is repaired after the tree, and no functional path starts from it.
+    set_case_analysis 0 [get_ports scan_mode]
+    set_false_path -setup -from [get_ports scan_en]
 } else {
     # both test pins are held low in functional operation
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
