@@ -602,6 +602,12 @@ after the clock, like the other scan ports. Its path through the buffer tree to
 every scan flop's enable and every clock gate's test enable is therefore timed,
 and the mode covers both the shift and the capture cycles at the tester's rate.
 
+The flow reads the constraints without a mode up to placement. They then give
+the ``func`` clocks with ``scan_en`` left free, because port buffering and design
+repair skip an input under case analysis and ``scan_en`` needs its buffer tree.
+The repair after the clock tree, the repair at global routing and the final
+report read ``func`` and ``shift`` in turn.
+
 Every timing exception and its reason:
 
 .. list-table::
@@ -613,6 +619,10 @@ Every timing exception and its reason:
    * - ``func``
      - ``scan_en`` and ``scan_mode`` held at 0
      - Both test pins are low in functional operation.
+   * - flow, up to placement
+     - ``scan_mode`` held at 0, no setup check from ``scan_en``
+     - ``scan_en`` settles tester cycles before a capture, and is timed in
+       ``shift``.
    * - ``shift``
      - ``scan_mode`` held at 1
      - The tester holds it through every pattern, and it selects the reset
