@@ -161,7 +161,7 @@ views: eco
 
 # full sign-off from a clean checkout: every stage, the ECO stage, the views, the
 # command and the own checks, all on the hand-off database. SIGNOFF_FLAGS passes
-# --record or --release to the command.
+# --record or --release to the command, which refuses the two together.
 SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; $(SIGNOFF) -D work=$(WORK) --out build/signoff/ladysmith_lin -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \

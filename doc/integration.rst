@@ -2,18 +2,50 @@ Integration notes
 =================
 
 Sixteen instances of ``ladysmith_lin`` are abutted in four rows of four bands.
-``east_data`` of one instance meets ``west_data`` of the next straight across,
-because both sit at the same offsets below the notch. The notch at the
+In each row ``east_data`` of one instance meets ``west_data`` of the next
+straight across, and the neighbors share their supply straps. The notch at the
 north-west corner (51.84 by 36.72 um) is left free for the band's clock divider
-and deskew, and the ``clk`` pin is on its south face. The M8 and M9 straps repeat
-every 17.28 um across the width, so the grid continues across the abutment.
+and deskew. Every figure below comes from run r05 unless it names another run.
 
-Clock arrival
--------------
+Outline and abutment
+--------------------
 
+The LEF (``build/views/ladysmith_lin.lef``) is 224.64 by 108.00 um. Its
+obstructions cover the L on every layer and leave the notch free, so the chip
+can place the clock divider there. Two instances abut when the second is placed
+at x = 224.64 um: the whole west edge of the second (0 to 71.28 um) then touches
+the east edge of the first, which runs the full 108.00 um, and neither reaches
+into the other.
+
+Signals use M2 to M7. The 32 ``east_*`` outputs and the 32 ``west_*``
+inputs are M4 pins at the same heights on the two edges, so each output meets
+its partner on the same layer and track. The other pins are M5 pins on the
+south and north edges, and ``clk`` is an M5 pin on the south face of the notch.
+``make check-abutment`` reads these rules from the LEF and fails on a ``west_*``
+pin moved by one track (``make check-abutment-fault``).
+
+.. include:: ports.rst
+
+Power
+-----
+
+The supply pins are the whole M9 straps, 1.6 um wide, one ``VDD`` and one
+``VSS`` in every 17.28 um of width: ``VSS`` 4.32 um and ``VDD`` 12.96 um from the
+west edge in each pitch. The pitch divides the width, so the straps run on at
+17.28 um across the abutment. M8 carries horizontal straps of the same width
+every 18.00 um, from near the west edge to near the east edge, at the same
+heights in every instance. M8 lies under the obstructions and has no pins, so
+the chip connects on M9 only, and the LEF check covers M9 alone. The chip feeds
+M9 from its own upper layers or bumps.
+
+Clocks
+------
+
+``clk`` enters on the south face of the notch and ``pclk`` on the south edge.
 Every port budget counts from the mean clock arrival at the block's registers,
-so the chip balances instances by that arrival. The figures below are from the
-sign-off run on r03 (extracted parasitics, from the ``clk`` and ``pclk`` pins).
+so the chip balances instances by that arrival. ``make clock-arrival`` reads it
+with the sign-off command's helper on the hand-off database (extracted
+parasitics, functional constraints with the port driver and derates).
 
 .. list-table::
    :header-rows: 1
@@ -22,17 +54,20 @@ sign-off run on r03 (extracted parasitics, from the ``clk`` and ``pclk`` pins).
      - ``clk`` mean arrival
      - ``pclk`` mean arrival
    * - SS
-     - 305.5 ps
-     - 348.0 ps
+     - 310.8 ps
+     - 349.0 ps
    * - TT
-     - 220.9 ps
-     - 257.7 ps
+     - 225.3 ps
+     - 258.7 ps
    * - FF
-     - 173.9 ps
-     - 204.7 ps
+     - 177.8 ps
+     - 206.1 ps
 
-``pclk`` passes a delay chain that balances it to ``clk`` for scan shift, where
-one tester clock drives both pins.
+``pclk`` passes a delay chain of eight BUFx4 buffers at its pin, which brings its
+registers near the ``clk`` arrival for scan shift, where one tester clock drives
+both pins. At SS, with nominal delays from the ``clk`` pin, the
+tree's insertion is 282.0 ps and its skew 48.0 ps over 6,759 registers
+(``make check-clock``).
 
 Views
 -----
@@ -128,8 +163,11 @@ registers are long, which their 4 ns budgets allow.
 ``east_data`` of the west instance on ``west_data`` of the east instance, and
 checks the chain as sign-off checks the block: the derate above on every arc,
 25 ps setup and 8 ps hold uncertainty, and the capture term on top of both. On
-the views of the global-route database above, the chain kept 412.0 ps of setup
-and 205.1 ps of hold slack at SS, and 592.2 ps and 96.7 ps at FF.
+the views of r05, the chain kept 439.4 ps of setup and 191.5 ps of hold slack at
+SS (capture term 17.8 and 18.1 ps), and 610.0 ps and 92.6 ps at FF (10.6 and
+10.9 ps). The views of r05 agree with flat timing within 0.7 ps at SS, TT and FF
+under every condition above (worst at ``north_data[9]`` hold, 2.5 times the
+interface load).
 
 Constraints
 -----------
