@@ -59,3 +59,13 @@ the record names sign-off. Ideal clocks before the clock tree.
      - 0 router violations, DRC clean
      - 8,588
      - ``r04_registers_kept.rst``
+   * - r05
+     - 755658c (RTL of 16a881a), ``make signoff`` from an empty build folder
+     - final, ECO stage (no repair), SIGNOFF PASS
+     - +33.6 (flow); +33.6 (sign-off)
+     - 0
+     - +13.1 (func); +1.2 (shift), flow at the fast corner
+     - 0
+     - 0 router violations, DRC clean
+     - 8,603
+     - ``r05_release.rst``

@@ -12,49 +12,121 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![layout](runs/ladysmith_lin_layout.png)
 
+The picture shows run r05: the placed cells shaded by unit, the six SRAMs, the
+notch left for the band's clock divider, and the pin groups on each edge. Data
+enters on the south edge (`south_data`) and from the band below on the west
+edge (`west_data`), is corrected in the east half, and leaves on the north edge
+(`north_data`) and to the band above on the east edge (`east_data`).
+
 ## Status
 
 RTL frozen at commit 16a881a. Outline from 54% utilization: die bounding box
 224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-The block is **signed off**: `signoff run signoff/ladysmith_lin.toml -D
-work=build/r04` gives SIGNOFF PASS (29 checks pass, none open) on run r04
-(`make final WORK=build/r04`, flow and RTL of commit 4aa2553), with the sign-off
-configuration of commit c1b8962. Slack passes in both modes at every corner
-(func setup +46.2 ps at SS, func hold +14.6 ps at FF, shift hold +0.6 ps at FF).
-`signoff/pending` is empty. The ECO stage (`make eco`) was proved on a copy of
-r03 only, and r04 did not need it.
+The block signs off on run r05. `make signoff` ran from an empty build folder
+in a clean clone of commit 755658c (RTL of 16a881a) through every flow stage,
+the ECO stage, the views and the own checks. All own checks, the view check, the
+pair check, the stand-alone constraint check and the abutment check pass on the
+hand-off database, and each failure demonstration fails as it must. The
+sign-off command refused the chain's `--release --record` together, so
+`signoff run signoff/ladysmith_lin.toml -D work=build/ladysmith_lin --record`
+ran on the same database right after: SIGNOFF PASS, 28 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults, and record, which a `--record` run writes instead of comparing). `signoff/pending` is
+empty. The run record `runs/r05_release.rst` says how the run went, including
+the ECO margin that was set to 0 for time and the shift hold margin at FF that
+was not reached.
 
-| Target | Limit | Measured (r04 at 4aa2553, sign-off configuration of c1b8962) | Source | State |
+| Target | Limit | Measured (r05) | Source | State |
 | --- | --- | --- | --- | --- |
-| setup at SS, func | 0 ps | +46.2 ps | sign-off `slack` | met |
-| hold, func (SS, TT, FF) | 0 ps | +37.5, +24.0, +14.6 ps | sign-off `slack` | met |
-| hold, shift (SS, TT, FF) | 0 ps | +27.3, +12.1, +0.6 ps | sign-off `slack` | met |
-| clock insertion and skew at SS | 350 ps, 80 ps | 281.2 ps, 61.6 ps | `make check-clock` | met |
-| clock slew at TT | 60 ps | 58.1 ps | sign-off `clocks` | met |
-| SLVT share | 35% | 4.47% | `make check-vt` | met |
+| setup at SS, func | 0 ps | +33.6 ps | sign-off `slack` | met |
+| hold, func (SS, TT, FF) | 0 ps | +37.9, +24.5, +13.1 ps | sign-off `slack`, equal to the ECO stage's timing | met |
+| hold, shift (SS, TT, FF) | 0 ps | +29.7, +12.9, +1.2 ps | sign-off `slack`, equal to the ECO stage's timing | met, +1.2 ps under the 5 ps margin |
+| `scan_en` in shift, 4 ns budget | 0 ps | timed from the port in `shift` | sign-off `slack` | met |
+| clock insertion and skew at SS | 350 ps, 80 ps | 282.0 ps, 48.0 ps | `make check-clock` | met |
+| clock slew at TT | 60 ps (54 ps aimed) | 19.3 ps | sign-off `clocks` | met |
+| SLVT share | 35% | 4.46% | `make check-vt` | met |
 | scan shift | | 8 chains, 7,423 flops, no mismatch | `make check-scan` | met |
-| power at TT | | 58.0 mW | sign-off `power` | |
-| RTL against the final netlist | | pass | sign-off `rtl` | met |
-| static IR drop | 2% per rail | 0.92% VDD, 0.99% VSS (memory power from the stated figures) | sign-off `ir` | met |
-| chain latency | 3 stages | 3 | bench `workload` | met |
-| correction latency | 12 stages | 12 | bench `workload` | met |
-| calibration time | 8,192 cycles | 7,380 | bench `workload` | met |
-| correction throughput | 2 samples per cycle | 2.0 (25,034 in 12,517 cycles) | bench `workload` | met |
-| DRC, LVS, routing | no marker | clean | sign-off `drc`, `lvs`, `routing` | met |
-| bench, coverage, mutants, gate simulation | command's bars | pass; lines 98.1%, branches 96.8%; 29 of 30 mutants | sign-off | met |
-| four-state reset | no unknown control output | none | `make check-four-state` (CI at d92160d) | met |
-| Liberty views against flat timing | 5 ps | 0.0 ps on all 456 port checks at SS, TT and FF | `make check-views` on r04 | met |
-| abutted pair, chain setup and hold | 0 ps | SS 487.6 / 220.7 ps, FF 637.5 / 112.1 ps | `make check-pair` on r04 | met |
+| die area | 24,261.2 um2 | 24,261.1 um2 | sign-off `goals` | met |
+| power at TT | | 58.0 mW (workload run, memories at their stated figures) | sign-off `power` | |
+| static IR drop | 2% per rail | 1.00% worst rail (7.0 mV) | sign-off `ir` | met |
+| DRC, LVS, routing | no marker | clean, 0 router violations | sign-off `drc`, `lvs`, `routing` | met |
+| bench, coverage, mutants, gate simulation | command's bars | pass; lines 98.1%, branches 96.8%; mutants 30 of 30 and 20 of 20 in control | sign-off | met |
+| chain, correction latency; calibration time; throughput | 3; 12 stages; 8,192 cycles; 2 samples a cycle | 3; 12; 7,380; 2.0 | bench `workload` | met |
+| four-state reset | no unknown control output | none (795 samples) | `make check-four-state` | met |
+| Liberty views against flat timing | 5 ps | 0.7 ps worst over 4,316 port checks and 10 load and slew conditions a corner, SS, TT, FF | `make check-views` | met |
+| abutted pair with 5% derate | 0 ps | SS 439.4 / 191.5 ps, FF 610.0 / 92.6 ps (setup / hold) | `make check-pair` | met |
+| stand-alone constraints | equal slack | 0.000 ps on 449 (func) and 454 (shift) port checks a corner | `make check-sdc` | met |
+| abutment geometry from the LEF | | outline, pair contact, notch, pin sides, 32 chain pin pairs, M9 straps | `make check-abutment` | met |
 
-Each corner has a late view (`ladysmith_lin_SS.lib`) and an early view
-(`ladysmith_lin_SS_early.lib`), read with `read_liberty -max` and `-min`. Their
-output arcs are set to flat arrivals at the interface loads, which are also the
-loads the check uses, so the 0.0 ps follows largely from how the arcs are made.
-At three times those loads `east_data`, `north_data` and `apb_*` stay within
-5 ps, but `scan_out` is off by 32 to 47 ps, because the long port wire is not in
-the driver's load slope. The views carry no on-chip-variation derate, so the
-integrator applies it.
+## Open items and weaknesses
+
+- The LEF exposes the supplies as M9 pins only. The M8 straps run straight at
+  the same heights in every instance, but lie under the obstructions without
+  pins, so the abutment check reads M9 alone and M8's line-up across the
+  boundary is not checked from the LEF.
+- The views hold from half to four times the interface load and for input slews
+  up to 40 ps; load and slew were not varied together, and beyond that range the
+  tables are extrapolated. The pair check adds the worst bit's capture term to
+  every bit, which is pessimistic.
+- The ECO stage parks each repaired endpoint at its margin on estimated wiring,
+  so a routed result can come out under it; it then hands the database off and
+  says so in `handoff/timing.txt`, and sign-off judges it. Its leftover-buffer
+  fallback was run only on a clock-tree database with estimated parasitics, and
+  its DRT-1231 retry only after a forced stop; a routed ECO of the base database
+  was stopped in its detailed route to free cores for r05.
+- The flow repairs at the slow and fast corners only; TT is timed by sign-off.
+- `scan_en` reaches the scan enables through a serial chain of about 17 BUFx5
+  placement buffers. It meets the 4 ns budget with wide margin but is long.
+- A probe of the testbench at a 100 ns `clk` (slower than `pclk`) hung a capture
+  read when `presetn` was held low for 4 `pclk` cycles, the specification's
+  minimum, though not at 12 cycles. A reset shorter than one `clk` period can
+  miss the core side of the handshake. It cannot happen at the 833 ps clock, and
+  it was not confirmed with a waveform. The RTL is frozen, so it stands as a
+  known limit of the handshake at clock ratios below one.
+- The locked size limit (`cells = 104000`) is twice the statement of work's
+  about 52,000 cells; the size check passes under it.
+
+## Hand-off views
+
+`make views` builds every view from the hand-off database (the final one, or
+the one the ECO stage repaired) into `build/views`; `make signoff` builds them
+as part of the release run.
+
+| View | File in `build/views` | Built by |
+| --- | --- | --- |
+| layout | `ladysmith_lin.gds` | `make views` (copy of the hand-off GDS) |
+| abstract, L-shaped | `ladysmith_lin.lef` | `make views` (`scripts/write_lef.tcl`) |
+| netlist | `ladysmith_lin.v` | `make views` |
+| parasitics | `ladysmith_lin.spef` | `make views` |
+| constraints, stand-alone, a mode and corner | `ladysmith_lin_func_SS.sdc` ... `ladysmith_lin_shift_FF.sdc` | `make view-sdc` |
+| Liberty, late and early, SS, TT, FF | `ladysmith_lin_SS.lib`, `ladysmith_lin_SS_early.lib` ... | `make check-views-write` |
+
+`doc/integration.rst` gives the port table, the abutment rule, the clock
+arrival at each corner, how the views are read and derated, and the pair-check
+margins.
+
+## Release 1.0
+
+Release 1.0 is the r05 database and the views built from it: the commit that
+carries this README and the r05 record, tagged `v1.0`, whose flow, checks and
+constraints are those of 755658c (the later commits change documents, the layout
+picture script's call and the clock-arrival report only). At that commit `make
+signoff` rebuilds every stage, the hand-off views in `build/views` and the own
+checks; the sign-off run is then `signoff run signoff/ladysmith_lin.toml -D
+work=build/ladysmith_lin`. r05 itself ran with `ECO_HOLD_MARGIN=0` (see the
+record).
+
+## What was run and what was not
+
+Run on r05: every flow stage, the ECO stage's timing (no repair), `make views`,
+the full sign-off run (with `--record`), every own check with its failure
+demonstration, `make clock-arrival` and the port table. CI (`bash .ci/run`)
+passed from a clean clone with an empty HOME at 755658c, in 46 minutes at 4
+threads on the shared machine.
+
+Not run: `signoff run --release`; the ECO repair on r05 and the reroute of any
+ECO (the base database's was stopped); the view and pair checks beyond four
+times the interface load or 40 ps of input slew, or with load and slew varied
+together.
 
 ## Documents
 
@@ -63,7 +135,7 @@ integrator applies it.
 | `doc/specification.rst` | function, arithmetic, pipeline, calibration, clocks and resets, floorplan |
 | `doc/interface.rst` | ports, stream timing, APB register map, outcomes of requests that meet |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
-| `doc/integration.rst` | mean clock arrival by corner, abutment, views |
+| `doc/integration.rst` | outline, abutment, port table, power pins, clock arrival, views, derate, constraints |
 | `runs/README.rst` | table of flow runs, with a record of each run that decided something |
 
 ## Tools
@@ -90,10 +162,12 @@ shift simulation on the placed netlist. It took 13 minutes on this machine (8 co
 | Target | Result |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages in `build/ladysmith_lin`, each rerun when its inputs' content changes |
+| `make eco` | the ECO stage: times the final database in both modes at SS, TT and FF, repairs it under its margins, links the hand-off database in `build/ladysmith_lin/handoff` |
 | `make image` | the layout picture above |
+| `make clock-arrival`, `make port-table PORT_TABLE_RUN=...` | the clock arrival and port table of the integration notes |
 | `make checks`, `make checks-fault` | the project's own checks and their failure demonstrations |
 | `make signoff-early` | constraints and taps on the placed database |
 | `make views` | GDS, L-shaped LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF in `build/views` |
-| `make signoff` | every stage from a clean checkout, the views, the full sign-off run and the own checks |
+| `make signoff` | every stage from a clean checkout, the ECO stage, the views, the full sign-off run and the own checks with their failure demonstrations |
 
 Stage databases are kept, so a change restarts from the stage it touches.
