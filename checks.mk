@@ -151,7 +151,7 @@ SDC_DIR = $(CHECKS_DIR)/sdc_standalone/$(notdir $(basename $(CHECKS_DB)))
 SDC_ENV = CHECK_WORK=$(SDC_DIR) CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF)
 sdc_copy = $(SDC_DIR)/ladysmith_lin_$(1)_$(2).sdc
 
-.PHONY: view-sdc check-sdc check-sdc-fault port-table clock-arrival
+.PHONY: view-sdc check-sdc check-sdc-fault port-table
 view-sdc:
 	@mkdir -p $(SDC_DIR)
 	@$(call fingerprint,$(SDC_DIR)/written,constraints/*.sdc scripts/sdc_arrival.tcl scripts/sdc_standalone.py) || exit 1; \
@@ -199,10 +199,3 @@ check-abutment-fault:
 port-table:
 	python3 scripts/port_table.py $(ABUTMENT_LEF) doc/ports.rst --run $(PORT_TABLE_RUN)
 
-# mean clock arrival at each corner, for the integration notes
-clock-arrival:
-	@mkdir -p $(CHECKS_DIR)/arrival
-	for corner in $(VIEW_CORNERS); do \
-		CHECK_CORNER=$$corner CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) $(OPENROAD) scripts/clock_arrival.tcl \
-			> $(CHECKS_DIR)/arrival/$$corner.log || exit 1; grep '^clock arrival' $(CHECKS_DIR)/arrival/$$corner.log; \
-	done

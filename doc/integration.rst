@@ -43,9 +43,9 @@ Clocks
 
 ``clk`` enters on the south face of the notch and ``pclk`` on the south edge.
 Every port budget counts from the mean clock arrival at the block's registers,
-so the chip balances instances by that arrival. ``make clock-arrival`` reads it
-with the sign-off command's helper on the hand-off database (extracted
-parasitics, functional constraints with the port driver and derates).
+so the chip balances instances by that arrival. The figures are those of the
+r05 sign-off run (``clock_arrival_*`` in its report, the same in both modes),
+on extracted parasitics with the port driver and derates of the constraints.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,7 @@ empty. The run record `runs/r05_release.rst` says how the run went, including
 the ECO margin that was set to 0 for time and the shift hold margin at FF that
 was not reached.
 
-| Target | Limit | Measured (r05) | Source | State |
+| Target | Limit | Measured (r05, `make signoff` at 755658c) | Source | State |
 | --- | --- | --- | --- | --- |
 | setup at SS, func | 0 ps | +33.6 ps | sign-off `slack` | met |
 | hold, func (SS, TT, FF) | 0 ps | +37.9, +24.5, +13.1 ps | sign-off `slack`, equal to the ECO stage's timing | met |
@@ -109,7 +109,7 @@ margins.
 Release 1.0 is the r05 database and the views built from it: the commit that
 carries this README and the r05 record, tagged `v1.0`, whose flow, checks and
 constraints are those of 755658c (the later commits change documents, the layout
-picture script's call and the clock-arrival report only). At that commit `make
+picture script's call and the port table target only). At that commit `make
 signoff` rebuilds every stage, the hand-off views in `build/views` and the own
 checks; the sign-off run is then `signoff run signoff/ladysmith_lin.toml -D
 work=build/ladysmith_lin`. r05 itself ran with `ECO_HOLD_MARGIN=0` (see the
@@ -119,7 +119,7 @@ record).
 
 Run on r05: every flow stage, the ECO stage's timing (no repair), `make views`,
 the full sign-off run (with `--record`), every own check with its failure
-demonstration, `make clock-arrival` and the port table. CI (`bash .ci/run`)
+demonstration, and the port table. CI (`bash .ci/run`)
 passed from a clean clone with an empty HOME at 755658c, in 46 minutes at 4
 threads on the shared machine.
 
@@ -164,7 +164,7 @@ shift simulation on the placed netlist. It took 13 minutes on this machine (8 co
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages in `build/ladysmith_lin`, each rerun when its inputs' content changes |
 | `make eco` | the ECO stage: times the final database in both modes at SS, TT and FF, repairs it under its margins, links the hand-off database in `build/ladysmith_lin/handoff` |
 | `make image` | the layout picture above |
-| `make clock-arrival`, `make port-table PORT_TABLE_RUN=...` | the clock arrival and port table of the integration notes |
+| `make port-table PORT_TABLE_RUN=...` | the port table of the integration notes |
 | `make checks`, `make checks-fault` | the project's own checks and their failure demonstrations |
 | `make signoff-early` | constraints and taps on the placed database |
 | `make views` | GDS, L-shaped LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF in `build/views` |
