@@ -160,9 +160,19 @@ views: eco
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS_DIR)/ladysmith_lin_$${corner}_early.lib $(VIEWS)/; done
 
 # full sign-off from a clean checkout: every stage, the ECO stage, the views, the
-# command and the own checks, all on the hand-off database. SIGNOFF_FLAGS passes
-# --record or --release to the command, which refuses the two together.
-SIGNOFF_FLAGS ?=
+# command and the own checks, all on the hand-off database. The command's record
+# check compares the figures with runs/signoff.csv.
+.PHONY: record release
 signoff: views
-	status=0; $(SIGNOFF) -D work=$(WORK) --out build/signoff/ladysmith_lin -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(SIGNOFF) -D work=$(WORK) --out build/signoff/ladysmith_lin -j $(NUM_CORES) || status=1; \
 		$(MAKE) --no-print-directory checks checks-fault || status=1; exit $$status
+
+# After a change that moves the figures, a run of its own writes them to
+# runs/signoff.csv, which is then committed. The command refuses --record together
+# with --release, which compares the figures with the record.
+record: views
+	$(SIGNOFF) -D work=$(WORK) --out build/signoff/record -j $(NUM_CORES) --record
+
+# the release bars on the hand-off database, after the full sign-off and own checks
+release: signoff
+	$(SIGNOFF) -D work=$(WORK) --out build/signoff/release -j $(NUM_CORES) --release

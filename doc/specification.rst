@@ -606,7 +606,13 @@ The flow reads the constraints without a mode up to placement. They then give
 the ``func`` clocks with ``scan_en`` left free, because port buffering and design
 repair skip an input under case analysis and ``scan_en`` needs its buffer tree.
 The repair after the clock tree, the repair at global routing and the final
-report read ``func`` and ``shift`` in turn.
+report read ``func`` and ``shift`` in turn. In ``shift`` the two repairs hold the
+paths from ``clk`` to ``pclk`` to 20 ps more hold than the constraints ask
+(``flow/modes.tcl``), because the two trees are estimated with errors of their
+own: on r05 the routed ``clk`` tree came 46 ps ahead of the estimate that the
+``pclk`` delay chain was sized on, and ``pclk`` 13 ps, so these paths lost
+17.7 ps of hold at FF with detailed routing. The final report and sign-off read
+the constraints as they stand.
 
 Every timing exception and its reason:
 
