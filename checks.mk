@@ -91,8 +91,8 @@ check-clock-fault: $(CHECKS_SDC)
 # read_liberty -max and -min. Both are written in a session of the corner's own,
 # with the flat slacks of the same session beside them, in a folder named after the
 # database. Flat slacks are taken at the interface loads, at 0.5, 2.5, 3 and 4 times
-# them, at input slews of 10 to 40 ps and under the block's derate, and the view
-# check compares each. The pair check reads the same views.
+# them, at input slews of 10 to 40 ps, at 2.5 times with 30 ps and 6 times with
+# 40 ps, and under the block's derate, and the view check compares each. The pair check reads the same views.
 VIEW_CORNERS = SS TT FF
 VIEWS_DIR = $(CHECKS_DIR)/views/$(notdir $(basename $(CHECKS_DB)))
 VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)

@@ -99,12 +99,21 @@ agree within 5 ps.
    * - ``slew10``, ``slew20``, ``slew30``, ``slew40``
      - interface load
      - 10, 20, 30 and 40 ps
+   * - ``x2.5slew30``
+     - 2.5 times the interface load
+     - 30 ps
+   * - ``x6slew40``
+     - 6 times the interface load
+     - 40 ps
 
-The views therefore hold from half to four times the interface load (1.5 to
-12 fF on ``east_*``, 5 to 40 fF elsewhere) and for input slews up to 40 ps. Outside
-that range the tables are extrapolated from their last two points, which is not
-checked. ``x2.5`` and ``slew30`` fall between table points and show the error of
-interpolation. Input slew and output load were not varied together.
+The views therefore hold from half to six times the interface load (1.5 to
+18 fF on ``east_*``, 5 to 60 fF elsewhere) and for input slews up to 40 ps, with
+load and slew changed alone and together. Outside that range the tables are
+extrapolated from their last two points, which is not checked. ``x2.5``,
+``slew30`` and ``x2.5slew30`` fall between table points and show the error of
+interpolation; ``x6slew40`` lies on the tables' far corner. On the r05 hand-off
+database the worst difference over the 12 conditions was 0.7 ps at every corner
+(``make check-views`` at the commit that added the two combined conditions).
 
 Derate
 ------

@@ -55,8 +55,11 @@ write_timing_model -library_name ladysmith_lin_$corner -cell_name ladysmith_lin 
 # again after every change of load.
 set loaded none
 # The views are built from x1 and the slews 10, 20 and 40 ps, and x2.5 and slew30
-# fall between their table points.
-foreach {name scale slew} {x1 1 0 x0.5 0.5 0 x2.5 2.5 0 x3 3 0 x4 4 0 slew10 1 10 slew20 1 20 slew30 1 30 slew40 1 40} {
+# fall between their table points. Load and slew also change together: x2.5 with
+# 30 ps falls between table points in both, and x6 with 40 ps lies on the tables'
+# far corner.
+foreach {name scale slew} {x1 1 0 x0.5 0.5 0 x2.5 2.5 0 x3 3 0 x4 4 0 slew10 1 10 slew20 1 20 slew30 1 30 slew40 1 40
+                           x2.5slew30 2.5 30 x6slew40 6 40} {
   write_slacks $name $scale $slew none
 }
 set_input_transition 0 [all_inputs -no_clocks]
