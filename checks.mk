@@ -4,6 +4,10 @@
 # and an empty CHECKS_SPEF gives an estimate from placement, which the scripts
 # report as such.
 CHECKS_DIR = build/checks
+
+# A failure demonstration passes only on the check's own verdict of failure; a
+# pass, a crash or a run without that verdict line fails it.
+EXPECT_FAIL = scripts/expect_fail.sh
 CHECKS_DB ?= $(HANDOFF)/6_final.odb
 CHECKS_NETLIST ?= $(HANDOFF)/6_final.v
 CHECKS_SPEF ?= $(HANDOFF)/6_final.spef
@@ -45,9 +49,8 @@ check-scan-fault:
 	@mkdir -p $(CHECKS_DIR)/scan_fault
 	awk '/^ SDFH/ { flop = 1 } flop && !done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1\047b0)"); done = 1 } { print }' \
 		$(CHECKS_NETLIST) > $(CHECKS_DIR)/scan_fault/netlist.v
-	@if python3 scripts/scan_shift.py $(CHECKS_DIR)/scan_fault/netlist.v --work $(CHECKS_DIR)/scan_fault; then \
-		echo "scan shift passed a flop without scan enable"; exit 1; \
-	else echo "scan shift failed on a flop without scan enable, as it must"; fi
+	@$(EXPECT_FAIL) $(CHECKS_DIR)/scan_fault/check.log '^scan shift: FAIL' "scan shift, a flop without scan enable" -- \
+		python3 scripts/scan_shift.py $(CHECKS_DIR)/scan_fault/netlist.v --work $(CHECKS_DIR)/scan_fault
 
 # four-state reset
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
@@ -63,28 +66,25 @@ check-four-state: $(FOUR_STATE_DIR)/four_state.vvp
 
 # Without either reset the registers stay unknown, so the check must fail.
 check-four-state-fault: $(FOUR_STATE_DIR)/four_state.vvp
-	@if timeout 60 vvp -n $< +no_reset > $(FOUR_STATE_DIR)/fault.log && grep -q '^four state: PASS' $(FOUR_STATE_DIR)/fault.log; then \
-		echo "four-state check passed without a reset"; exit 1; \
-	else grep '^four state' $(FOUR_STATE_DIR)/fault.log; echo "four-state check failed without a reset, as it must"; fi
+	@$(EXPECT_FAIL) $(FOUR_STATE_DIR)/fault.log '^four state: FAIL' "four-state check, no reset" -- \
+		timeout 60 vvp -n $< +no_reset
 
 # threshold mix
 check-vt:
 	CHECK_DB=$(CHECKS_DB) $(OPENROAD) scripts/vt_share.tcl
 
 check-vt-fault:
-	@if CHECK_DB=$(CHECKS_DB) CHECK_FAULT=1 $(OPENROAD) scripts/vt_share.tcl; then \
-		echo "slvt share passed half the LVT cells swapped to SLVT"; exit 1; \
-	else echo "slvt share failed with half the LVT cells swapped to SLVT, as it must"; fi
+	@$(EXPECT_FAIL) $(CHECKS_DIR)/vt_fault.log '^slvt share: FAIL' "slvt share, half the LVT cells swapped to SLVT" -- \
+		env CHECK_DB=$(CHECKS_DB) CHECK_FAULT=1 $(OPENROAD) scripts/vt_share.tcl
 
 # clock insertion and skew
 check-clock: $(CHECKS_SDC)
 	CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_SDC) $(OPENROAD) scripts/clock_insertion.tcl
 
 check-clock-fault: $(CHECKS_SDC)
-	@if CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_SDC) CHECK_FAULT=1 \
-		$(OPENROAD) scripts/clock_insertion.tcl; then \
-		echo "clock insertion passed a delay cell on a leaf net"; exit 1; \
-	else echo "clock insertion failed with a delay cell on a leaf net, as it must"; fi
+	@$(EXPECT_FAIL) $(CHECKS_DIR)/clock_fault.log '^clock insertion: FAIL' "clock insertion, a delay cell on a leaf net" -- \
+		env CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_SDC) CHECK_FAULT=1 \
+		$(OPENROAD) scripts/clock_insertion.tcl
 
 # timing views against flat timing
 # Each corner has a late view for max analysis and an early view for min, read by
@@ -125,9 +125,8 @@ check-views: check-views-write
 
 # The FF views against SS flat timing must fail.
 check-views-fault: check-views-write
-	@if $(call view_compare,SS,FF); then \
-		echo "view check passed the FF views against SS timing"; exit 1; \
-	else echo "view check failed the FF views against SS timing, as it must"; fi
+	@$(EXPECT_FAIL) $(VIEWS_DIR)/fault.log '^view SS: FAIL' "view check, the FF views against SS timing" -- \
+		env $(call view_compare,SS,FF)
 
 # abutted pair
 PAIR_CORNERS = SS FF
@@ -138,9 +137,8 @@ check-pair: check-views-write
 	@status=0; for corner in $(PAIR_CORNERS); do $(call pair_check,$${corner}) || status=1; done; exit $$status
 
 check-pair-fault: check-views-write
-	@if $(call pair_check,SS,CHECK_FAULT=1); then \
-		echo "pair check passed a 1 ns hold requirement"; exit 1; \
-	else echo "pair check failed a 1 ns hold requirement, as it must"; fi
+	@$(EXPECT_FAIL) $(VIEWS_DIR)/pair_fault.log '^abutted pair SS: FAIL' "pair check, a 1 ns hold requirement" -- \
+		env $(call pair_check,SS,CHECK_FAULT=1)
 
 # stand-alone constraints
 # The committed constraints source the sign-off command's helper for the mean clock
@@ -175,9 +173,8 @@ check-sdc: view-sdc
 check-sdc-fault: view-sdc
 	python3 scripts/sdc_standalone.py constraints/ladysmith_lin_func.sdc $(SDC_DIR)/sdc_func_SS.txt \
 		--corner SS --output $(SDC_DIR)/fault_func_SS.sdc --fault
-	@if $(call sdc_compare,func,SS,$(SDC_DIR)/fault_func_SS.sdc); then \
-		echo "constraint check passed a copy without the mean arrival"; exit 1; \
-	else echo "constraint check failed a copy without the mean arrival, as it must"; fi
+	@$(EXPECT_FAIL) $(SDC_DIR)/fault.log '^stand-alone constraints func SS: FAIL' "constraint check, a copy without the mean arrival" -- \
+		env $(call sdc_compare,func,SS,$(SDC_DIR)/fault_func_SS.sdc)
 
 # abutment geometry from the hand-off LEF
 ABUTMENT_LEF ?= $(VIEWS)/ladysmith_lin.lef
@@ -191,11 +188,10 @@ check-abutment-fault:
 	@mkdir -p $(CHECKS_DIR)/abutment_fault
 	awk '/^  PIN west_/ { pin = 1 } pin && !done && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; done = 1 } { print }' \
 		$(ABUTMENT_LEF) > $(CHECKS_DIR)/abutment_fault/ladysmith_lin.lef
-	@if $(ABUTMENT_CHECK) ABUTMENT_LEF=$(abspath $(CHECKS_DIR)/abutment_fault/ladysmith_lin.lef) RUN_LOG_NAME_STEM=abutment_check_fault; then \
-		echo "abutment check passed a west pin one track off its partner"; exit 1; \
-	else echo "abutment check failed on a west pin one track off its partner, as it must"; fi
+	@$(EXPECT_FAIL) $(CHECKS_DIR)/abutment_fault/check.log '^abutment_check: [0-9]+ failed' "abutment check, a west pin one track off its partner" -- \
+		$(ABUTMENT_CHECK) ABUTMENT_LEF=$(abspath $(CHECKS_DIR)/abutment_fault/ladysmith_lin.lef) RUN_LOG_NAME_STEM=abutment_check_fault
 
 # port table of the integration notes, from the hand-off LEF
 port-table:
-	python3 scripts/port_table.py $(ABUTMENT_LEF) doc/ports.rst --run $(PORT_TABLE_RUN)
+	python3 scripts/port_table.py $(ABUTMENT_LEF) doc/ports.rst --run "$(PORT_TABLE_RUN)"
 

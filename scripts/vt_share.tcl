@@ -3,12 +3,16 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
 # A fault run swaps every second LVT cell to its SLVT twin in memory, which
-# must break the limit.
+# must break the limit. Cells marked dont_touch (the pclk delay chain) refuse a
+# new master and are left as they are.
 if {[info exists ::env(CHECK_FAULT)]} {
   set database [ord::get_db]
   set index 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base] && [incr index] % 2 == 0} {
       set twin [$database findMaster ${base}_ASAP7_75t_SL]
       if {$twin ne "NULL"} {
