@@ -5,7 +5,7 @@ Sixteen instances of ``ladysmith_lin`` are abutted in four rows of four bands.
 In each row ``east_data`` of one instance meets ``west_data`` of the next
 straight across, and the neighbors share their supply straps. The notch at the
 north-west corner (51.84 by 36.72 um) is left free for the band's clock divider
-and deskew. Every figure below comes from run r05 unless it names another run.
+and deskew. Every figure below comes from run r06 unless it names another run.
 
 Outline and abutment
 --------------------
@@ -44,7 +44,7 @@ Clocks
 ``clk`` enters on the south face of the notch and ``pclk`` on the south edge.
 Every port budget counts from the mean clock arrival at the block's registers,
 so the chip balances instances by that arrival. The figures are those of the
-r05 sign-off run (``clock_arrival_*`` in its report, the same in both modes),
+r06 sign-off run (``clock_arrival_*`` in its report, the same in both modes),
 on extracted parasitics with the port driver and derates of the constraints.
 
 .. list-table::
@@ -54,19 +54,21 @@ on extracted parasitics with the port driver and derates of the constraints.
      - ``clk`` mean arrival
      - ``pclk`` mean arrival
    * - SS
-     - 310.8 ps
-     - 349.0 ps
+     - 311.9 ps
+     - 347.2 ps
    * - TT
-     - 225.3 ps
-     - 258.7 ps
+     - 226.1 ps
+     - 257.1 ps
    * - FF
-     - 177.8 ps
-     - 206.1 ps
+     - 178.4 ps
+     - 204.3 ps
 
 ``pclk`` passes a delay chain of eight BUFx4 buffers at its pin, which brings its
 registers near the ``clk`` arrival for scan shift, where one tester clock drives
-both pins. At SS, with nominal delays from the ``clk`` pin, the
-tree's insertion is 282.0 ps and its skew 48.0 ps over 6,759 registers
+both pins. The chain is sized on the placement estimate, on which the two means
+were equal; routed, ``pclk`` arrives 35 ps after ``clk`` at SS. At SS, with
+nominal delays from the ``clk`` pin, the tree's insertion is 282.3 ps and its
+skew 47.9 ps over 6,759 registers
 (``make check-clock``).
 
 Views
@@ -111,9 +113,9 @@ The views therefore hold from half to six times the interface load (1.5 to
 load and slew changed alone and together. Outside that range the tables are
 extrapolated from their last two points, which is not checked. ``x2.5``,
 ``slew30`` and ``x2.5slew30`` fall between table points and show the error of
-interpolation; ``x6slew40`` lies on the tables' far corner. On the r05 hand-off
+interpolation; ``x6slew40`` lies on the tables' far corner. On the r06 hand-off
 database the worst difference over the 12 conditions was 0.7 ps at every corner
-(``make check-views`` at the commit that added the two combined conditions).
+(``make check-views`` at 0cb5c1e), as on r05's.
 
 Derate
 ------
@@ -172,9 +174,9 @@ registers are long, which their 4 ns budgets allow.
 ``east_data`` of the west instance on ``west_data`` of the east instance, and
 checks the chain as sign-off checks the block: the derate above on every arc,
 25 ps setup and 8 ps hold uncertainty, and the capture term on top of both. On
-the views of r05, the chain kept 439.4 ps of setup and 191.5 ps of hold slack at
-SS (capture term 17.8 and 18.1 ps), and 610.0 ps and 92.6 ps at FF (10.6 and
-10.9 ps). The views of r05 agree with flat timing within 0.7 ps at SS, TT and FF
+the views of r06, the chain kept 439.1 ps of setup and 191.1 ps of hold slack at
+SS (capture term 17.8 and 18.1 ps), and 609.7 ps and 92.1 ps at FF (10.6 and
+10.9 ps). The views of r06 agree with flat timing within 0.7 ps at SS, TT and FF
 under every condition above (worst at ``north_data[9]`` hold, 2.5 times the
 interface load).
 

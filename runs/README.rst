@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one flow run on the full design. ``signoff.csv`` holds the figures
-of the last full sign-off run, written by ``signoff run --record``. Setup slack is at SS with 25 ps
+of the last recorded sign-off run, written by ``make record`` (``signoff run --record``). Setup slack is at SS with 25 ps
 uncertainty and 5% derate, hold at FF; both are the flow's own figures unless
 the record names sign-off. Ideal clocks before the clock tree.
 
@@ -69,3 +69,13 @@ the record names sign-off. Ideal clocks before the clock tree.
      - 0 router violations, DRC clean
      - 8,603
      - ``r05_release.rst``
+   * - r06
+     - bfd8121 (RTL of 16a881a), ``make release`` from an empty build folder
+     - final, ECO stage (no repair needed), SIGNOFF PASS, release run PASS
+     - +45.7 (flow); +45.7 (sign-off)
+     - 0
+     - +14.9 (func); +14.9 (shift), flow at the fast corner
+     - 0
+     - 0 router violations, DRC clean
+     - 8,637
+     - ``r06_release.rst``

@@ -4,17 +4,17 @@ ladysmith_lin,bench_chain_latency,3
 ladysmith_lin,bench_corrected_samples,25034
 ladysmith_lin,bench_correction_latency,12
 ladysmith_lin,bench_stream_cycles,12517
-ladysmith_lin,cell_area_um2,8602.56
+ladysmith_lin,cell_area_um2,8637.34
 ladysmith_lin,core_area_um2,22842.8
 ladysmith_lin,correction_samples_per_cycle,2
 ladysmith_lin,die_area_um2,24261.1
 ladysmith_lin,excepted_endpoints,1034
 ladysmith_lin,exceptions,9
-ladysmith_lin,hold_slack_ns,0.001204
+ladysmith_lin,hold_slack_ns,0.014874
 ladysmith_lin,max_delays_ns,0.833
 ladysmith_lin,period_ns,0.833
-ladysmith_lin,power_mw,58.0046
-ladysmith_lin,setup_slack_ns,0.033579
+ladysmith_lin,power_mw,58.0078
+ladysmith_lin,setup_slack_ns,0.045672
 ladysmith_lin,synth_cells,58095
 ladysmith_lin,timed_endpoints,38217
-ladysmith_lin,wire_length_um,285318
+ladysmith_lin,wire_length_um,286057

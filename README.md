@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![layout](runs/ladysmith_lin_layout.png)
 
-The picture shows run r05: the placed cells shaded by unit, the six SRAMs, the
+The picture shows run r06: the placed cells shaded by unit, the six SRAMs, the
 notch left for the band's clock divider, and the pin groups on each edge. Data
 enters on the south edge (`south_data`) and from the band below on the west
 edge (`west_data`), is corrected in the east half, and leaves on the north edge
@@ -23,27 +23,29 @@ edge (`west_data`), is corrected in the east half, and leaves on the north edge
 RTL frozen at commit 16a881a. Outline from 54% utilization: die bounding box
 224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-The block signs off on run r05. `make signoff` ran from an empty build folder
-in a clean clone of commit 755658c (RTL of 16a881a) through every flow stage,
-the ECO stage, the views and the own checks. All own checks, the view check, the
-pair check, the stand-alone constraint check and the abutment check pass on the
-hand-off database, and each failure demonstration fails as it must. The
-sign-off command refused the chain's `--release --record` together, so
-`signoff run signoff/ladysmith_lin.toml -D work=build/ladysmith_lin --record`
-ran on the same database right after: SIGNOFF PASS, 28 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults, and record, which a `--record` run writes instead of comparing). `signoff/pending` is
-empty. The run record `runs/r05_release.rst` says how the run went, including
-the ECO margin that was set to 0 for time and the shift hold margin at FF that
-was not reached.
+The block signs off on run r06. `make release NUM_CORES=12` ran from an empty
+build folder in a clean clone of commit bfd8121 (RTL of 16a881a), with nothing
+set by hand, stopped or restarted: every flow stage, the ECO stage (every slack
+over its margins, so the final database is handed off unrepaired), the views,
+the sign-off run, the own checks with their failure demonstrations, and the
+sign-off command again with `--release`. The sign-off run gave SIGNOFF PASS with
+29 checks passed, the record check among them (every figure within 2% of the
+committed record); not applicable: frozen, antenna, rebuilt, levels, faults.
+The release run that followed (`--release`, nothing may be open) gave SIGNOFF
+PASS with the same 29 checks. A recording run of its own on the same database
+(the command of `make record`) then wrote r06's figures to `runs/signoff.csv`.
+`signoff/pending` is empty. The run record is `runs/r06_release.rst`.
 
-| Target | Limit | Measured (r05, `make signoff` at 755658c) | Source | State |
+| Target | Limit | Measured (r06, `make release` at bfd8121) | Source | State |
 | --- | --- | --- | --- | --- |
-| setup at SS, func | 0 ps | +33.6 ps | sign-off `slack` | met |
-| hold, func (SS, TT, FF) | 0 ps | +37.9, +24.5, +13.1 ps | sign-off `slack`, equal to the ECO stage's timing | met |
-| hold, shift (SS, TT, FF) | 0 ps | +29.7, +12.9, +1.2 ps | sign-off `slack`, equal to the ECO stage's timing | met, +1.2 ps under the 5 ps margin |
-| `scan_en` in shift, 4 ns budget | 0 ps | timed from the port in `shift` | sign-off `slack` | met |
-| clock insertion and skew at SS | 350 ps, 80 ps | 282.0 ps, 48.0 ps | `make check-clock` | met |
-| clock slew at TT | 60 ps (54 ps aimed) | 19.3 ps | sign-off `clocks` | met |
-| SLVT share | 35% | 4.46% | `make check-vt` | met |
+| setup at SS, func | 0 ps | +45.7 ps | sign-off `slack`, equal to the ECO stage's timing | met |
+| hold, func (SS, TT, FF) | 0 ps | +36.5, +23.2, +14.9 ps | sign-off `slack`, equal to the ECO stage's timing | met |
+| hold, shift (SS, TT, FF) | 0 ps, 5 ps aimed | +36.5, +23.2, +14.9 ps | sign-off `slack`, equal to the ECO stage's timing | met |
+| `scan_en` in shift, 4 ns budget | 0 ps | timed from the port; shift setup +1,682.3 ps at SS | sign-off `slack` | met |
+| clock insertion and skew at SS | 350 ps, 80 ps | 282.3 ps, 47.9 ps | `make check-clock` | met |
+| clock slew at TT | 60 ps (54 ps aimed) | 19.1 ps | sign-off `clocks` | met |
+| port registers against the mean arrival | 30 ps | 21.8 ps | sign-off `clocks` (port skew) | met |
+| SLVT share | 35% | 4.43% | `make check-vt` | met |
 | scan shift | | 8 chains, 7,423 flops, no mismatch | `make check-scan` | met |
 | die area | 24,261.2 um2 | 24,261.1 um2 | sign-off `goals` | met |
 | power at TT | | 58.0 mW (workload run, memories at their stated figures) | sign-off `power` | |
@@ -52,10 +54,17 @@ was not reached.
 | bench, coverage, mutants, gate simulation | command's bars | pass; lines 98.1%, branches 96.8%; mutants 30 of 30 and 20 of 20 in control | sign-off | met |
 | chain, correction latency; calibration time; throughput | 3; 12 stages; 8,192 cycles; 2 samples a cycle | 3; 12; 7,380; 2.0 | bench `workload` | met |
 | four-state reset | no unknown control output | none (795 samples) | `make check-four-state` | met |
-| Liberty views against flat timing | 5 ps | 0.7 ps worst over 4,316 port checks and 10 load and slew conditions a corner, SS, TT, FF | `make check-views` | met |
-| abutted pair with 5% derate | 0 ps | SS 439.4 / 191.5 ps, FF 610.0 / 92.6 ps (setup / hold) | `make check-pair` | met |
+| Liberty views against flat timing | 5 ps | 0.7 ps worst over 4,316 port checks and 10 load and slew conditions a corner, SS, TT, FF; at 0cb5c1e on the same database, 0.7 ps over 5,228 checks and 12 conditions (load and slew together) | `make check-views` | met |
+| abutted pair with 5% derate | 0 ps | SS 439.1 / 191.1 ps, FF 609.7 / 92.1 ps (setup / hold) | `make check-pair` | met |
 | stand-alone constraints | equal slack | 0.000 ps on 449 (func) and 454 (shift) port checks a corner | `make check-sdc` | met |
 | abutment geometry from the LEF | | outline, pair contact, notch, pin sides, 32 chain pin pairs, M9 straps | `make check-abutment` | met |
+
+The flow now keeps shift hold across detailed routing. On r05 the paths from
+`clk` to `pclk` lost 17.7 ps of hold at FF between global and detailed routing
+(+1.2 ps left), because the `pclk` delay chain is sized on a placement estimate
+that puts the deep `clk` tree 46 ps later than routed and the chain-heavy `pclk`
+tree only 13 ps later. The flow's shift repair holds those paths to 20 ps more
+hold than the constraints ask; on r06 they lost 19.7 ps and kept +21.4 ps.
 
 ## Open items and weaknesses
 
@@ -63,16 +72,19 @@ was not reached.
   the same heights in every instance, but lie under the obstructions without
   pins, so the abutment check reads M9 alone and M8's line-up across the
   boundary is not checked from the LEF.
-- The views hold from half to four times the interface load and for input slews
-  up to 40 ps; load and slew were not varied together, and beyond that range the
-  tables are extrapolated. The pair check adds the worst bit's capture term to
-  every bit, which is pessimistic.
+- The views hold from half to six times the interface load and for input slews
+  up to 40 ps; beyond that range the tables are extrapolated, which is not
+  checked. The pair check adds the worst bit's capture term to every bit, which
+  is pessimistic.
 - The ECO stage parks each repaired endpoint at its margin on estimated wiring,
   so a routed result can come out under it; it then hands the database off and
-  says so in `handoff/timing.txt`, and sign-off judges it. Its leftover-buffer
-  fallback was run only on a clock-tree database with estimated parasitics, and
-  its DRT-1231 retry only after a forced stop; a routed ECO of the base database
-  was stopped in its detailed route to free cores for r05.
+  says so in `handoff/timing.txt`, and sign-off judges it. Its one routed test
+(31 hold buffers on r05's database, see `runs/r06_release.rst`) kept +5.4 ps
+against the 5 ps margin after a 56-minute reroute at 8 threads; sign-off was
+not run on that database.
+- The crossing margin of the flow's shift repair (20 ps) comes from two runs
+  (r05 lost 17.7 ps, r06 19.7 ps); a later change of the trees can move that
+  loss, and the ECO stage is what catches it.
 - The flow repairs at the slow and fast corners only; TT is timed by sign-off.
 - `scan_en` reaches the scan enables through a serial chain of about 17 BUFx5
   placement buffers. It meets the 4 ns budget with wide margin but is long.
@@ -104,29 +116,34 @@ as part of the release run.
 arrival at each corner, how the views are read and derated, and the pair-check
 margins.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the r05 database and the views built from it: the commit that
-carries this README and the r05 record, tagged `v1.0`, whose flow, checks and
-constraints are those of 755658c (the later commits change documents, the layout
-picture script's call and the port table target only). At that commit `make
-signoff` rebuilds every stage, the hand-off views in `build/views` and the own
-checks; the sign-off run is then `signoff run signoff/ladysmith_lin.toml -D
-work=build/ladysmith_lin`. r05 itself ran with `ECO_HOLD_MARGIN=0` (see the
-record).
+Release 1.1 is the r06 database and the views built from it: the commit that
+carries this README and the r06 record, tagged `v1.1`. Its flow and
+constraints are those of bfd8121; the later commits change the own checks'
+failure demonstrations (which now pass only on their check's own verdict), add
+two load-and-slew conditions to the view check, and change documents, the
+layout picture and the port table. At that commit `make release` rebuilds every
+stage from an empty build folder, hands off the database, builds the views in
+`build/views`, runs sign-off, the own checks and their failure demonstrations,
+and then the sign-off command with `--release`. Release 1.0 (tag `v1.0`) was
+r05.
 
 ## What was run and what was not
 
-Run on r05: every flow stage, the ECO stage's timing (no repair), `make views`,
-the full sign-off run (with `--record`), every own check with its failure
-demonstration, and the port table. CI (`bash .ci/run`)
-passed from a clean clone with an empty HOME at 755658c, in 46 minutes at 4
-threads on the shared machine.
+Run on r06 at bfd8121, in one `make release`: every flow stage, the ECO stage's
+timing (no repair needed), `make views`, the sign-off run (record compared, not
+written), every own check with its failure demonstration, and `signoff run
+--release`. Afterwards, on the same hand-off database at the later commit named
+in the record: the own checks and failure demonstrations again with the
+verdict-reading wrapper, the view check with 12 conditions, the layout picture
+and the port table. CI (`bash .ci/run`) passed from a clean clone at 0cb5c1e with
+an empty HOME and nothing but PATH in its environment, in 36 minutes at 4
+threads on the machine shared with the runs above.
 
-Not run: `signoff run --release`; the ECO repair on r05 and the reroute of any
-ECO (the base database's was stopped); the view and pair checks beyond four
-times the interface load or 40 ps of input slew, or with load and slew varied
-together.
+Also run: the ECO stage's repair and reroute on r05's database, to its timing
+report (not signed off). Not run: the view and pair checks beyond
+six times the interface load or 40 ps of input slew.
 
 ## Documents
 
@@ -155,7 +172,8 @@ It runs `make ci`: the reference model's tests, `signoff run` with lock,
 design, bench, coverage and mutants, the flow through placement, the floorplan
 and scan check with its failure demonstration, `signoff run --early` on the
 placed database, the four-state reset simulation, the SLVT share and the scan
-shift simulation on the placed netlist. It took 13 minutes on this machine (8 cores) from a clean clone.
+shift simulation on the placed netlist. It took 36 minutes at 4 threads from a
+clean clone at 0cb5c1e, on a machine shared with other runs.
 
 ## Build
 
@@ -168,6 +186,8 @@ shift simulation on the placed netlist. It took 13 minutes on this machine (8 co
 | `make checks`, `make checks-fault` | the project's own checks and their failure demonstrations |
 | `make signoff-early` | constraints and taps on the placed database |
 | `make views` | GDS, L-shaped LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF in `build/views` |
-| `make signoff` | every stage from a clean checkout, the ECO stage, the views, the full sign-off run and the own checks with their failure demonstrations |
+| `make signoff` | every stage from a clean checkout, the ECO stage, the views, the full sign-off run (which compares the figures with `runs/signoff.csv`) and the own checks with their failure demonstrations |
+| `make record` | a sign-off run of its own with `--record`, which rewrites `runs/signoff.csv` after a change that moves the figures |
+| `make release` | `make signoff`, then the sign-off command with `--release` |
 
 Stage databases are kept, so a change restarts from the stage it touches.
