@@ -110,7 +110,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # The same check on a copy with one capture SRAM moved off its row must fail.
 check-floorplan-fault: $(RESULTS)/3_place.odb
-	@scripts/expect_fail.sh $(WORK)/check_floorplan_fault.log '^check_floorplan: [0-9]+ failed' "check_floorplan, a moved macro" -- \
+	@$(EXPECT_FAIL) $(WORK)/check_floorplan_fault.log '^check_floorplan: [0-9]+ failed' "check_floorplan, a moved macro" -- \
 		env CHECK_DB=$(abspath $<) CHECK_FAULT=move_macro $(CHECK) RUN_LOG_NAME_STEM=check_floorplan_fault
 
 signoff-early: $(RESULTS)/3_place.odb

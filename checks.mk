@@ -4,14 +4,14 @@
 # and an empty CHECKS_SPEF gives an estimate from placement, which the scripts
 # report as such.
 CHECKS_DIR = build/checks
-
-# A failure demonstration passes only on the check's own verdict of failure; a
-# pass, a crash or a run without that verdict line fails it.
-EXPECT_FAIL = scripts/expect_fail.sh
 CHECKS_DB ?= $(HANDOFF)/6_final.odb
 CHECKS_NETLIST ?= $(HANDOFF)/6_final.v
 CHECKS_SPEF ?= $(HANDOFF)/6_final.spef
 OPENROAD = openroad -no_init -exit -threads 4
+
+# A failure demonstration passes only on the check's own verdict of failure; a
+# pass, a crash or a run without that verdict line fails it.
+EXPECT_FAIL = scripts/expect_fail.sh
 
 .PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-fault \
 	check-views check-views-fault check-pair check-pair-fault \
@@ -92,7 +92,8 @@ check-clock-fault: $(CHECKS_SDC)
 # with the flat slacks of the same session beside them, in a folder named after the
 # database. Flat slacks are taken at the interface loads, at 0.5, 2.5, 3 and 4 times
 # them, at input slews of 10 to 40 ps, at 2.5 times with 30 ps and 6 times with
-# 40 ps, and under the block's derate, and the view check compares each. The pair check reads the same views.
+# 40 ps, and under the block's derate, and the view check compares each. The pair
+# check reads the same views.
 VIEW_CORNERS = SS TT FF
 VIEWS_DIR = $(CHECKS_DIR)/views/$(notdir $(basename $(CHECKS_DB)))
 VIEW_ENV = CHECK_WORK=$(VIEWS_DIR) CHECK_SDC=$(CHECKS_SDC)
