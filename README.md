@@ -139,7 +139,8 @@ in the record: the own checks and failure demonstrations again with the
 verdict-reading wrapper, the view check with 12 conditions, the layout picture
 and the port table. CI (`bash .ci/run`) passed from a clean clone at 0cb5c1e with
 an empty HOME and nothing but PATH in its environment, in 36 minutes at 4
-threads on the machine shared with the runs above.
+threads on the machine shared with the runs above, and again the same way at
+05610ee (the fault targets' last change) in 29 minutes at 8 threads.
 
 Also run: the ECO stage's repair and reroute on r05's database, to its timing
 report (not signed off). Not run: the view and pair checks beyond
