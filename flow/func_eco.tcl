@@ -151,8 +151,28 @@ foreach entry $::eco_registers {
 # registers the new netlist lacks
 # Synthesis keeps some bits of the unused phasor entries 12 to 15 (the index stops at
 # 11) and drops others, differently in each run. A register of the database that
-# the new netlist lacks is taken out, and every load of its output moves to the
-# net of its scan input, so its chain runs on past it.
+# the new netlist lacks is taken out. The scan loads of its output (the next scan
+# input, a lockup latch, a scan-out port) move to the net of its own scan input, so
+# its chain runs on past it. Its other loads, the read multiplexer of the unused
+# entries, move to the output of a register of the same entry that the new netlist
+# keeps: that register is in the same pclk domain and, like the one taken out, is
+# never written, so no path from another clock or from the chain reaches the loads.
+proc scan_load {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match {SDFH*} [[$inst getMaster] getName]] && $pin eq "SI"} {
+    return 1
+  }
+  return [expr {[string match {scan_lockup_*} [$inst getName]] && $pin eq "D"}]
+}
+
+proc register_entry {inst} {
+  # the entry of a phasor register: everything up to its bit index
+  if {![regexp {^(.*\\\[[0-9]+\\\])\\\[[0-9]+\\\]} [$inst getName] -> entry]} {
+    fail "[$inst getName] is not a register of an entry"
+  }
+  return $entry
+}
 set synth_registers {}
 foreach name $::eco_synth_registers {
   dict set synth_registers $name 1
@@ -170,14 +190,37 @@ foreach inst [$block getInsts] {
 if {[llength $swept] > $::env(FUNC_ECO_SWEEP_LIMIT)} {
   fail "[llength $swept] registers of the database are not in the new netlist, more than $::env(FUNC_ECO_SWEEP_LIMIT)"
 }
+set kept {}
+foreach inst [$block getInsts] {
+  if {[string match {SDFH*} [[$inst getMaster] getName]] && [lsearch -exact $swept $inst] < 0
+      && [string match {u_apb_control.phasor*} [$inst getName]]} {
+    if {[regexp {^(.*\\\[[0-9]+\\\])\\\[[0-9]+\\\]} [$inst getName] -> entry] && ![dict exists $kept $entry]} {
+      dict set kept $entry $inst
+    }
+  }
+}
 foreach inst $swept {
   set output [pin_net $inst QN]
   set scan_input [pin_net $inst SI]
+  set entry [register_entry $inst]
+  if {![dict exists $kept $entry]} {
+    fail "no register of $entry is kept, so the loads of [$inst getName] have no source in its domain"
+  }
+  set source [pin_net [dict get $kept $entry] QN]
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $scan_input
+    if {[$iterm getInst] eq $inst} {
+      continue
     }
+    $iterm disconnect
+    if {[scan_load $iterm]} {
+      $iterm connect $scan_input
+    } else {
+      $iterm connect $source
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $scan_input
   }
   lappend removed [$inst getName]
   odb::dbInst_destroy $inst
@@ -602,6 +645,13 @@ puts "func eco: [llength $removed] cells removed: [lsort $removed]"
 puts "func eco: $fillers_removed filler cells removed under new cells, $scan_joins registers stitched"
 puts "func eco: [dict size $released] nets routed again under new cells: [lsort [dict keys $released]]"
 puts "func eco: [llength $changed_nets] nets to route: [lsort $changed_nets]"
+# nets of the base database that the change deletes, the outputs of the registers
+# taken out and of the buffers before replaced inputs; sign-off counts them rerouted
+set removed_nets [lmap name [dict keys $base_pins] {
+  if {[$block findNet $name] ne "NULL"} continue
+  set name
+}]
+puts "func eco: [llength $removed_nets] nets removed: [lsort $removed_nets]"
 
 set summary [open $::env(FUNC_ECO_SUMMARY) w]
 puts $summary "cells_added [llength $added]"
@@ -609,6 +659,8 @@ puts $summary "cells_removed [llength $removed]"
 puts $summary "cells_resized [llength $resized]"
 puts $summary "nets_changed [llength $changed_nets]"
 puts $summary "nets_under_new_cells [dict size $released]"
+puts $summary "nets_removed [llength $removed_nets]"
+puts $summary "nets_rerouted [expr {[llength $changed_nets] + [llength $removed_nets]}]"
 foreach name [lsort $added] {
   puts $summary "added $name"
 }
@@ -617,6 +669,9 @@ foreach name [lsort $removed] {
 }
 foreach name [lsort $changed_nets] {
   puts $summary "net $name"
+}
+foreach name [lsort $removed_nets] {
+  puts $summary "net_removed $name"
 }
 close $summary
 

@@ -165,8 +165,8 @@ MARKER = re.compile(r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \((\S+), (\S
 
 
 # The router keeps its own copy of the design after detailed_route, with the held nets
-# still special, and check_drc in the same session checks that copy and reports
-# nothing. The check therefore runs in a new session on the database as written.
+# on their fixed copies, so the check runs in a new session on the database as
+# written, with every held net on its own wire again.
 def check_routing(nets, round):
     windows = check_windows(nets)
     stem = f"{reports}/func_eco_check_{round}"
@@ -213,10 +213,9 @@ if os.environ.get("DISABLE_VIA_GEN"):
     arguments.append("-disable_via_gen")
 
 # rounds
-# The router does not hold new wires to every rule against fixed special wiring
-# (corner spacing), and a new cell can be placed under a held wire. Every held net in
-# such a violation is released, so its wire is destroyed and it is routed again with
-# the changed nets in a new session, until the router check on the new wiring is clean.
+# Where the router check still finds a fault between new wiring and a held net, that
+# held net is released, so its wire is destroyed and it is routed again with the
+# changed nets in a new session, until the router check on the new wiring is clean.
 ROUNDS = 3
 held = [net for net in block.getNets() if is_held(net)]
 unrouted = [net for net in block.getNets() if needs_route(net)]
@@ -225,44 +224,105 @@ reference = {net.getId(): wire_data(net.getWire()) for net in held}
 note("wire data recorded")
 
 # hold the routed nets
-# Each held net becomes special with a copy of its wire as special wiring, which the
-# router reads as fixed metal. Its own wire is detached and kept in the block.
-held_log = open(os.path.join(reports, "func_eco_held_nets.txt"), "w")
-saved = {}
-guides = {}
-for net in held:
-    wire = net.getWire()
-    swire = odb.dbSWire_create(net, "FIXED")
-    segments = 0
-    vias = 0
-    patches = 0
-    for layer, x1, y1, x2, y2 in wire_rects(net, reference[net.getId()]):
-        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
-        patches += 1
+# Each held net stays an ordinary net, so that the router holds its new wiring to
+# every rule against it, corner spacing among them. Its own wire is detached and
+# kept in the block, and a copy of the same shapes with the wire type FIXED takes
+# its place: the router reads a net whose wire starts FIXED as fixed, routes only
+# the nets without wires in its incremental passes, never rips a fixed net up and
+# writes nothing back to it.
+def fixed_copy(net, wire, data):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    copy = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(copy)
+    junctions = {}
+
+    def rule():
+        if decoder.peek() == odb.dbWireDecoder.RULE:
+            decoder.next()
+            return [decoder.getRule()]
+        return []
+
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            layer = decoder.getLayer()
+            encoder.newPath(layer, "FIXED", *rule())
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            junction = junctions[decoder.getJunctionValue()]
+            encoder.newPath(junction, "FIXED", *rule())
+        elif opcode == odb.dbWireDecoder.SHORT:
+            junction = junctions[decoder.getJunctionValue()]
+            encoder.newPathShort(junction, decoder.getLayer(), "FIXED", *rule())
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            junction = junctions[decoder.getJunctionValue()]
+            encoder.newPathVirtualWire(junction, decoder.getLayer(), "FIXED", *rule())
+        elif opcode == odb.dbWireDecoder.POINT:
+            junctions[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            junctions[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint_ext())
+        elif opcode == odb.dbWireDecoder.VIA:
+            junctions[decoder.getJunctionId()] = encoder.addVia(decoder.getVia())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(decoder.getTechVia())
+        elif opcode == odb.dbWireDecoder.RECT:
+            # the decoder gives a patch's offsets only through reference arguments,
+            # so they are read from the raw wire at the patch's own index
+            index = decoder.getJunctionId()
+            if data[index][0] & 0x1F != RECT:
+                fail(f"{net.getName()}: patch at {index} is not where the raw wire has it")
+            encoder.addRect(*(operand for _, operand in data[index:index + 4]))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            encoder.addITerm(decoder.getITerm())
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(decoder.getBTerm())
+        else:
+            fail(f"{net.getName()}: wire opcode {opcode} is not copied")
+    encoder.end()
+    return copy
+
+
+def geometry(wire, data):
+    shapes = []
     for shape in wire_shapes(wire):
         if shape.isVia():
             via = shape.getTechVia() or shape.getVia()
-            outline = via.getBBox()
-            x = shape.xMin() - outline.xMin()
-            y = shape.yMin() - outline.yMin()
-            odb.dbSBox_create(swire, via, x, y, "NONE")
-            vias += 1
+            shapes.append(("via", via.getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
         else:
-            odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                              shape.xMax(), shape.yMax(), "NONE")
-            segments += 1
-    # The router reads every net's guides from the block and stops on guides of a
-    # special net, so they are taken off here and put back with the wire.
+            shapes.append(("wire", shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
+                           shape.xMax(), shape.yMax()))
+    shapes.extend(("patch", layer.getName(), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in wire_rects(wire.getNet(), data))
+    return sorted(shapes)
+
+
+held_log = open(os.path.join(reports, "func_eco_held_nets.txt"), "w")
+saved = {}
+copies = {}
+guides = {}
+reach = {}
+GRID = 5000
+for net in held:
+    wire = net.getWire()
+    data = reference[net.getId()]
+    shapes = geometry(wire, data)
+    reach[net.getId()] = {(column, row) for _, _, x1, y1, x2, y2 in shapes
+                          for column in range(x1 // GRID, x2 // GRID + 1)
+                          for row in range(y1 // GRID, y2 // GRID + 1)}
+    wire.detach()
+    copy = fixed_copy(net, wire, data)
+    copies[net.getId()] = wire_data(copy)
+    if geometry(copy, copies[net.getId()]) != shapes:
+        fail(f"{net.getName()}: the fixed copy of its wire has other shapes")
+    # global routing writes new guides for every net; each held net gets its own back
     guides[net.getId()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
                             guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides()]
-    net.clearGuides()
-    wire.detach()
-    net.setSpecial()
     saved[net.getId()] = wire
-    held_log.write(f"{net.getName()} {segments} segments {vias} vias {patches} patches "
-                   f"{len(guides[net.getId()])} guides\n")
+    held_log.write(f"{net.getName()} {len(shapes)} shapes {len(guides[net.getId()])} guides\n")
 held_log.close()
-note(f"{len(saved)} nets made special")
+note(f"{len(saved)} nets held by fixed copies of their wires, shapes compared")
 
 # access points
 # The router recomputes pin access for every cell pattern and then crashes in
@@ -276,26 +336,6 @@ for iterm in block.getITerms():
     iterm.clearPrefAccessPoints()
 note(f"access points cleared for {len(pattern_indices)} pin access patterns")
 
-# spacing rule
-# The router keeps corner spacing between the nets it routes, not against the held
-# wiring, which it reads as fixed special wires. Each routed signal net without a
-# rule of its own therefore gets twice the minimum spacing on every routing layer.
-spacings = []
-widths = []
-for layer in block.getTech().getLayers():
-    if 2 <= layer.getRoutingLevel() <= 7:
-        spacings.append(f"{layer.getName()} {2 * layer.getSpacing() / block.getDbUnitsPerMicron()}")
-        widths.append(f"{layer.getName()} {layer.getWidth() / block.getDbUnitsPerMicron()}")
-if block.findNonDefaultRule("eco_spacing") is None:
-    tcl(f"create_ndr -name eco_spacing -spacing {{{' '.join(spacings)}}} -width {{{' '.join(widths)}}}")
-spacing_rule = block.findNonDefaultRule("eco_spacing")
-ruled = 0
-for net in unrouted:
-    if net.getSigType() == "SIGNAL" and net.getNonDefaultRule() is None:
-        net.setNonDefaultRule(spacing_rule)
-        ruled += 1
-note(f"spacing rule on {ruled} nets: {', '.join(spacings)}")
-
 # global route
 # The held wiring takes up much of the capacity, so some gcells can read as
 # overflowing. Congestion is allowed here, and the detailed router settles it.
@@ -305,6 +345,46 @@ unguided = [net.getName() for net in unrouted if len(net.getGuides()) == 0]
 if unguided:
     fail(f"no guides for {' '.join(unguided[:10])}")
 note("global route done")
+
+# held nets away from the new wiring
+# A fixed net costs the router a full rule check in every routing window it lies
+# in, so only the held nets with a shape within reach of the changed nets' guides
+# (on a 5 um grid, so at least 3 um) stay fixed ordinary nets. Every other held net
+# is read as special wiring with the same shapes, which the router avoids without
+# every rule, and which lies too far from any new wire for that to matter. The
+# router check afterwards reads every net as its own wire again.
+REACH = 3000
+near_cells = set()
+for net in unrouted:
+    for guide in net.getGuides():
+        box = guide.getBox()
+        for column in range((box.xMin() - REACH) // GRID, (box.xMax() + REACH) // GRID + 1):
+            for row in range((box.yMin() - REACH) // GRID, (box.yMax() + REACH) // GRID + 1):
+                near_cells.add((column, row))
+special = []
+for net in held:
+    if reach[net.getId()] & near_cells:
+        continue
+    copy = net.getWire()
+    swire = odb.dbSWire_create(net, "FIXED")
+    for layer, x1, y1, x2, y2 in wire_rects(net, copies[net.getId()]):
+        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+    for shape in wire_shapes(copy):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            outline = via.getBBox()
+            odb.dbSBox_create(swire, via, shape.xMin() - outline.xMin(), shape.yMin() - outline.yMin(), "NONE")
+        else:
+            odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                              shape.xMax(), shape.yMax(), "NONE")
+    odb.dbWire_destroy(copy)
+    # the router stops on guides of a special net
+    net.clearGuides()
+    net.setSpecial()
+    special.append(net)
+special_ids = {net.getId() for net in special}
+note(f"{len(held) - len(special)} held nets within {REACH / 1000:.0f} um of the new guides stay fixed, "
+     f"{len(special)} read as special wiring")
 
 # detailed route
 command = f"detailed_route -output_drc {reports}/func_eco_route_drc_{round}.rpt {' '.join(arguments)}"
@@ -319,10 +399,18 @@ if violations > 0:
     fail(f"{violations} routing violations, see {reports}/func_eco_route_drc_{round}.rpt")
 
 # put back
+moved = [net.getName() for net in held if net.getId() not in special_ids
+         and (net.getWire() is None or wire_data(net.getWire()) != copies[net.getId()])]
+if moved:
+    fail(f"the router changed held nets: {' '.join(moved[:20])}")
 for net in held:
-    net.destroySWires()
-    net.clearSpecial()
+    if net.getId() in special_ids:
+        net.destroySWires()
+        net.clearSpecial()
+    else:
+        odb.dbWire_destroy(net.getWire())
     saved[net.getId()].attach(net)
+    net.clearGuides()
     for layer, via_layer, box, congested, jumper, connected in guides[net.getId()]:
         guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
         guide.setIsJumper(jumper)
