@@ -157,13 +157,36 @@ foreach entry $::eco_registers {
 # entries, move to the output of a register of the same entry that the new netlist
 # keeps: that register is in the same pclk domain and, like the one taken out, is
 # never written, so no path from another clock or from the chain reaches the loads.
-proc scan_load {iterm} {
+# A load is on the scan path when it is a scan input, a lockup latch's input, or a
+# buffer (the hold buffers of the chains) whose loads are all on the scan path or a
+# scan-out port. A buffer that feeds both kinds stops the stage.
+proc load_kind {iterm} {
   set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
   set pin [[$iterm getMTerm] getName]
-  if {[string match {SDFH*} [[$inst getMaster] getName]] && $pin eq "SI"} {
-    return 1
+  if {[string match {SDFH*} $master] && $pin eq "SI"} {
+    return scan
   }
-  return [expr {[string match {scan_lockup_*} [$inst getName]] && $pin eq "D"}]
+  if {[string match {scan_lockup_*} [$inst getName]] && $pin eq "D"} {
+    return scan
+  }
+  if {![regexp {^(BUF|HB)} $master] || $pin ne "A"} {
+    return logic
+  }
+  set output [pin_net $inst Y]
+  set kinds {}
+  if {[llength [$output getBTerms]] > 0} {
+    dict set kinds scan 1
+  }
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $inst} {
+      dict set kinds [load_kind $load] 1
+    }
+  }
+  if {[dict size $kinds] != 1} {
+    fail "buffer [$inst getName] feeds [expr {[dict size $kinds] ? "scan and other" : "no"}] loads"
+  }
+  return [lindex [dict keys $kinds] 0]
 }
 
 proc register_entry {inst} {
@@ -212,7 +235,7 @@ foreach inst $swept {
       continue
     }
     $iterm disconnect
-    if {[scan_load $iterm]} {
+    if {[load_kind $iterm] eq "scan"} {
       $iterm connect $scan_input
     } else {
       $iterm connect $source
