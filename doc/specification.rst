@@ -758,8 +758,21 @@ sites that a new cell takes would short it, so it is routed again. And synthesis
 keeps some bits of the unused phasor entries 12 to 15 (past the last index, 11,
 never written or read) and drops others, differently in each run. Equivalence
 pairs registers by name, so a register of the base database that the patched
-netlist lacks is taken out, and the loads of its output move to the net of its
-scan input. Its input, clock, scan enable and scan nets are then routed again.
+netlist lacks is taken out. The scan loads of its output move to the net of its
+scan input, so that its chain runs on past it, and its other loads, the read
+multiplexer of the unused entry, move to the output of a register of the same
+entry that the patched netlist keeps: that register is in the same ``pclk``
+domain and is never written either, so no path from the chain or from ``clk``
+reaches the read multiplexer. (Moving every load to the scan input, as a first
+version did, made a path from the lockup latch of chain 1, in the ``clk``
+domain, to ``response_data``, which sign-off's ``crossings`` check reported.)
+Its input, clock, scan enable and scan nets, and the output net of the kept
+register, are then routed again, and its own output net is removed.
+
 ``signoff/ladysmith_lin_eco.toml`` names the registers taken out under the
-``[frozen]`` table's exceptions, and its goal ``nets_rerouted`` is the sum that
-the ECO stage reports.
+``[frozen]`` table's exceptions. Its goal ``nets_rerouted`` is the ECO stage's own
+count on release 1.1's database (``edit.txt``): 88 nets routed again (the 20 that follow
+from the change itself, the 23 under new cells, and the nets whose pins change
+with the 16 registers taken out: their data, clock leaf, scan enable and scan
+nets and the outputs of the four kept registers; some nets fall in more than one
+set) and 16 nets removed, 104 in all. Sign-off counts a removed net as rerouted too.

@@ -109,13 +109,63 @@ minutes a pass at 12 threads, and was stopped unfinished when the session's
 work was landed. Its check, the final views, timing and sign-off were not
 reached.
 
+Trial 4
+-------
+
+Development runs of the router script and the ECO sign-off on trial 2's edit
+database, at the scripts of bc17b78 except where said.
+
+Held nets as ordinary nets. Each held net keeps its place as an ordinary net, its
+own wire detached and kept, and a copy of the same shapes with the wire type
+FIXED in its place. The router reads such a net as fixed: its first passes route
+only the nets without wires, it never rips a fixed net up, and it writes nothing
+back to it, while its checker applies every rule between new and held wiring.
+The copies were compared shape by shape with the wires before routing, and every
+held wire was compared bit for bit after it was put back.
+
+* Round 1, every held net fixed (8 threads): 318 violations after the first
+  pass, 20 after the second, 6 after the third and 0 after the fourth; the
+  detailed route took 32 minutes. The router check in a new session then found
+  4 markers on the new wiring, all on one new net alone (``net3893``: end-of-line
+  keep-out and metal spacing on M3 at 123.660, 45.869 um), and 67 in the same
+  windows between held nets only, which the base database has too (sign-off's
+  routing check, which leaves out the checker's false markers at its tiles'
+  edges, passes the base).
+* Round 2 routed ``net3893`` again in a new session, with the held nets that lie
+  more than 3 um from the new guides read as special wiring (7,477 held nets
+  fixed, 59,465 special): 0 violations after two passes, and the router check
+  found no marker on the new wiring. The stage took 31 minutes for that round.
+* Final report, GDS and timing by the flow's steps: setup and hold in ps, shift
+  SS 1,682.5 / 36.4, TT 1,775.0 / 23.1, FF 1,826.0 / 14.9; func SS 45.8 / 36.4,
+  TT 251.5 / 23.1, FF 279.0 / 14.9.
+* ``signoff run signoff/ladysmith_lin_eco.toml --record`` on that database (8
+  threads): SIGNOFF FAIL with 24 checks passed (slack 36 items, bench 16, gate
+  simulation 24, coverage, mutants, DRC, IR drop, power, clocks, corners, faults
+  among them). Routing, LVS and equivalence passed on every item and failed
+  only because their pending rows stood with nothing failing under them.
+  Failed: ``frozen``, whose exception pattern matched no change (the command
+  reads the brackets of a name literally; written as ``u_apb_control.phasor[12]*``
+  and so on, it passed in a ``--only frozen`` run on the same database);
+  ``crossings``, a path from ``scan_lockup_1`` (``clk``) to
+  ``u_apb_control.response_data[15]`` (``pclk``), made by moving every load of a
+  register taken out to its scan input net; and the goal ``nets_rerouted``
+  (98 against 84), since the command counts the 16 removed output nets too. The
+  record check wrote the 19 figures to ``runs/signoff.csv``.
+* A development run of the committed router script from round 1 (6 threads),
+  with the held nets near the new guides found by their shapes: 20,750 held nets
+  fixed, 0 violations in 46 minutes, the same one-net marker on ``net3893``, and
+  round 2 as above.
+
+Fixes in bc17b78: the loads of a register taken out other than its scan loads
+move to a register of the same phasor entry that the patched netlist keeps (same
+``pclk`` domain, never written), the exception names the four entries, the stage
+counts removed nets, and the goal ``nets_rerouted`` is its count, 104 (88 routed
+again and 16 removed). The edit with that change (4 threads) lists 88 nets to
+route.
+
 Open
 ----
 
-* The ECO'd database has not passed sign-off. The routing of the changed nets
-  against held wiring is the open fault: it needs either a spacing rule the
-  router can meet, or the held nets near the new cells routed as ordinary nets
-  so that every rule applies between them.
-* Equivalence after taking out the 16 unused registers, the frozen check with
-  its exception for them, and the goals have not been run on a routed result.
-* r07, the release run, has not been run.
+* The ECO'd database with the fixes of bc17b78 has not yet been through
+  sign-off; r07 (``make release NUM_CORES=12`` from an empty build folder at
+  bc17b78) makes it, and its record is ``runs/r07_release.rst``.

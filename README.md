@@ -94,33 +94,53 @@ as it was. `signoff/ladysmith_lin_eco.toml` signs off the result with a
 `[frozen]` table against the base database, the patched RTL's netlist, the
 patched testbench and the ECO's own goals.
 
-State at this commit, from trials of `make func-eco` on r06's database (the
-release 1.1 database, which a clean `make release` at 4634db8 rebuilds with
-every figure unchanged); the run record is `runs/eco_trials.rst`:
+State at this commit (figures from the development run of the whole chain at
+98cfa44 unless said; the run record is `runs/eco_trials.rst`):
 
 - `reset_ratio` fails on the frozen RTL and passes on the patched RTL, and the
   sign-off command's bench runs all twelve runs on the patched RTL (pass). The
   command's fault run puts the frozen `apb_control.sv` back into the patched copy
-  and expects the bench to fail.
-- The first full trial gave SIGNOFF FAIL with 28 checks passed, among them
-  frozen (no base cell moved), slack in both modes at SS, TT and FF, crossings,
-  gate simulation, coverage, mutants and DRC. It failed on routing and LVS (new
-  cells placed under held M2 wires, and corner spacing between new and held
-  wires), on equivalence (13 bits of the unused phasor entries 12 to 15 that the
-  base netlist keeps and the patched synthesis drops), and on its first goals.
-- The later trials route the nets under new cells again and take those
-  registers out. The routing of the changed nets against the held wiring is
-  still open: releasing held neighbours did not converge in three rounds, and a
-  route with twice the minimum spacing was still at 117 violations after nine
-  passes when it was stopped. No trial after the first reached sign-off.
-- Not run: the release run r07 (one `make release` from an empty build folder at
-  one commit, base and ECO), the views, the view, pair, stand-alone constraint
-  and abutment checks on the ECO'd database, and the other own checks on it
-  except the four-state simulation of the patched RTL (pass, 795 samples). Release
-  1.1 stays the signed-off hand-off until r07 passes.
-- At this commit `make signoff` and `make release` run through the ECO stage,
-  which stops at its router check, so neither completes. Release 1.1's chain is
-  the one at tag `v1.1`.
+  and expects the bench to fail (pass).
+- The routing of the changed nets is closed. Each held net stays an ordinary
+  net on a FIXED copy of its own wire, which the router reads as fixed and never
+  rips up, so it keeps every rule between new and held wiring; held nets more than
+  3 um from the new guides are read as special wiring to shorten its passes. 88
+  nets are routed (13 new-cell outputs, the base nets whose pins change, 23 nets
+  under new cells, and the nets of the 16 unused phasor registers taken out),
+  in two rounds of about 25 minutes each at 12 threads; the router check in a new
+  session then finds no marker on the new wiring, and every held wire comes back
+  bit for bit.
+- `make release NUM_CORES=12` in the development checkout at 98cfa44, with the
+  base build folder of r06 kept (its stages up to date, so not rerun; not a clean
+  build): the base sign-off gave SIGNOFF PASS (29 checks, record within 2%), and
+  the ECO's sign-off gave SIGNOFF FAIL with 30 checks passed and one failed.
+  Passed among them: frozen (no base cell moved, 16 removed registers named as
+  exceptions), goals (cells moved 0, cells added 13, nets rerouted within 104),
+  equivalence with the patched synthesis, routing, LVS, DRC, crossings, slack in
+  both modes at SS, TT and FF, clocks, bench, gate simulation, coverage,
+  mutants, power, IR drop and the record. Failed: `rtl`, whose random runs report
+  53 differences in cycle 0, all in
+  `u_calibration.gen_accumulator[2].u_accumulator.u_multiplier_cosine.partial_carry`,
+  registers that the ECO does not touch, while its proofs pass every output and
+  every register's next state but 72 bits of the unused phasor entries. It is
+  listed in `signoff/pending` with what is known; its cause is not found. With
+  the ECO sign-off failed, that run stopped before the `--release` runs.
+- ECO'd database, timing from the stage (setup / hold in ps): shift SS
+  1,682.5 / 36.4, TT 1,775.0 / 23.1, FF 1,826.0 / 14.9; func SS 45.5 / 36.4,
+  TT 251.5 / 23.1, FF 279.0 / 14.9 (release 1.1: 45.7 and 36.5 / 23.2 / 14.9).
+- Own checks on the ECO'd database in the same run, each with its failure
+  demonstration (pass): scan shift through 8 chains and 7,410 flops with no
+  mismatch (release 1.1: 7,423; 16 taken out, 3 added); four-state reset on the
+  patched RTL, 795 samples; SLVT share 4.43%; clock insertion 282.4 ps and skew
+  48.0 ps at SS; Liberty views against flat timing, worst 0.7 ps over 5,228 port
+  checks under 12 conditions at SS, TT and FF; abutted pair SS 439.1 / 191.1 ps
+  and FF 609.7 / 92.1 ps (setup / hold); stand-alone constraints 0.000 ps on 449
+  and 454 port checks a corner; abutment geometry from the LEF, now with the M8
+  supply ports (line-up passes, the 8.10 um gap between instances reported).
+- Not run: r07, the release run (one `make release` from an empty build folder
+  at one commit, base and ECO, about four and a half hours at 12 threads), and
+  so release 1.2 is not made. Release 1.1 stays the signed-off hand-off. At this
+  commit `make release` stops after the ECO's sign-off on its `rtl` miss.
 
 ## Open items and weaknesses
 
@@ -146,7 +166,13 @@ not run on that database.
   placement buffers. It meets the 4 ns budget with wide margin but is long.
 - Release 1.1's reset hand-over misses a reset shorter than a `clk` cycle at
   clock ratios below one (see Release 1.2); release 1.2's ECO is not signed off
-  yet.
+  yet: its sign-off fails on the `rtl` check's random runs (cause not found), and
+  r07 was not run.
+- The ECO's router check finds one marker group on one new net (`net3893`, M3
+  end-of-line keep-out and spacing on the net alone) after the first round in
+  every run, at the same place, which the router itself does not report; a
+  second round routes that net again and clears it, which doubles the stage's
+  routing time.
 - A calibration whose kernel write falls within about four `clk` cycles after
   an APB reset writes entry 0 with tag 0, because CAL_TARGET and CAL_TAG reset
   at once while the abort reaches the engine later (review finding E2, as old
@@ -162,7 +188,8 @@ not run on that database.
 `make views` builds every view into `build/views` from the hand-off database,
 which from this commit is the ECO'd one (`make func-eco`); release 1.1's views
 came from r06's database. `make signoff` builds them as part of the release
-run. The views have not been built from the ECO'd database yet.
+run. They were built from the ECO'd database in the development run at 98cfa44,
+and the view, pair, stand-alone constraint and abutment checks passed on them.
 
 | View | File in `build/views` | Built by |
 | --- | --- | --- |
@@ -206,7 +233,11 @@ ECO's make targets in place it passed again the same way at 360205a, in 27 minut
 at 8 threads, its four-state check now on the patched RTL.
 
 Also run: the ECO stage's repair and reroute on r05's database, to its timing
-report (not signed off). Not run: the view and pair checks beyond
+report (not signed off); the functional ECO's trials and the development run of
+the whole chain at 98cfa44 on r06's database (see Release 1.2). CI was not run
+after 360205a; the later commits change the ECO stage, its sign-off
+configuration, `signoff/pending`, `runs/` and documents, which CI's targets do
+not read except the four-state check on the patched RTL, unchanged since. Not run: the view and pair checks beyond
 six times the interface load or 40 ps of input slew.
 
 ## Documents
