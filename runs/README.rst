@@ -100,3 +100,26 @@ the record names sign-off. Ideal clocks before the clock tree.
      - see record
      - not reached
      - ``eco_trials.rst``
+   * - ECO trial 4
+     - development runs on trial 2's edit of r06's database, scripts of bc17b78
+     - functional ECO routed with held nets on fixed copies; sign-off SIGNOFF
+       FAIL (frozen pattern, a crossing from the sweep, goal count)
+     - +45.8 (stage)
+     - 0
+     - +14.9 (func and shift, stage)
+     - 0
+     - routing and LVS pass in sign-off
+     - 8,633
+     - ``eco_trials.rst``
+   * - ECO chain
+     - ``make release`` at 98cfa44 in the development checkout, r06's base
+       build kept, not a clean build
+     - base SIGNOFF PASS; ECO SIGNOFF FAIL (``rtl`` random runs only); own
+       checks pass on the ECO'd database; no ``--release`` run
+     - +45.5 (stage, ECO); +45.7 (base)
+     - 0
+     - +14.9 (func and shift, stage)
+     - 0
+     - routing, LVS, DRC pass in sign-off
+     - 8,633
+     - ``eco_trials.rst``

@@ -163,9 +163,70 @@ counts removed nets, and the goal ``nets_rerouted`` is its count, 104 (88 routed
 again and 16 removed). The edit with that change (4 threads) lists 88 nets to
 route.
 
+Development run of the whole chain
+----------------------------------
+
+At bc17b78 the edit sent the chain's hold buffers behind each removed register
+to the kept register too, which left 15 scan nets with their driver only; the
+development route's net list showed it (73 nets to route instead of 88), and
+98cfa44 follows the chain through buffers. r07, started at bc17b78, was stopped
+in synthesis for that reason.
+
+``make release NUM_CORES=12`` in the development checkout at 98cfa44, with the
+base build folder of r06 kept (its stages were up to date and not rerun), from
+21:03 to 23:05 UTC:
+
+* Edit: 13 cells added, 16 registers taken out, 88 nets to route, 16 nets
+  removed (``nets_rerouted 104`` in ``edit.txt``).
+* Route: round 1, 88 nets, 25.7 minutes at 12 threads (20,875 held nets fixed,
+  45,980 special); the router check found the same four markers on
+  ``net3893`` alone as in trial 4; round 2 routed it again in 23.4 minutes, with
+  no marker on the new wiring. Peak memory 19.9 GB. Held wires put back bit for
+  bit, 0 antenna violations.
+* Timing from the stage (setup / hold, ps): shift SS 1,682.5 / 36.4, TT
+  1,775.0 / 23.1, FF 1,826.0 / 14.9; func SS 45.5 / 36.4, TT 251.5 / 23.1, FF
+  279.0 / 14.9.
+* Base sign-off (6 threads): SIGNOFF PASS, 29 checks passed, record within 2%.
+* ECO sign-off (6 threads): SIGNOFF FAIL, 30 checks passed, failed ``rtl``.
+  frozen 5 of 5 (pins, pin order, outline, placement with the 16 removed
+  registers excepted), goals 8 of 8 (cells_moved 0, cells_added 13,
+  nets_rerouted within 104), equiv 6 of 6, routing 5 of 5, LVS 7 of 7, DRC,
+  crossings 11 of 11, slack 36 of 36, clocks, bench 16 of 16, gate simulation
+  24 of 24, coverage, mutants, power, IR drop, faults and record (21 of 21)
+  passed.
+* ``rtl``: 6 of 7 items; ``random`` failed with 53 differences in 64 random
+  runs of 20,000 cycles, all in cycle 0 and all in
+  ``u_calibration.gen_accumulator[2].u_accumulator.u_multiplier_cosine.partial_carry``.
+  The proofs passed the outputs (98 of 98), clocks, resets, macro inputs and the
+  next states of 7,484 of 7,556 registers; the 72 left are bits of the unused
+  phasor entries 12 to 15, which rest on the random runs. ``--only rtl`` at 4
+  threads gave the same 53 differences. The same check passed in trial 4, whose
+  netlist differs only in where the read multiplexer of the removed phasor bits
+  is fed (the chain net there, a kept register of the same entry here) and in
+  the chain's hold buffers. A copy of this database with the 16 read
+  multiplexer inputs moved back to the chain nets (an odb edit, not routed)
+  passed ``--only rtl`` at 4 threads, so the feeding from the kept registers is
+  what the random runs react to. A trace of the netlist from the registers of
+  the entries 12 to 15 through combinational cells reaches, besides themselves
+  and 22 bits of ``response_data``, 21 registers of the entries 0 to 11 and
+  ``capture_index[9]`` through gates that synthesis shares (the base database
+  gives 28 such registers), and entry 2 feeds accumulator 2's phase. The
+  registers named lie in a block that the ECO does not touch; the cause is not
+  found, and the trace was a diagnostic run, not a check of the project.
+* Own checks on the ECO'd database, each with its failure demonstration, all
+  passed: scan shift (8 chains, 7,410 flops, no mismatch), four-state reset
+  (795 samples), SLVT share 4.43%, clock insertion 282.4 ps and skew 48.0 ps at
+  SS, Liberty views (worst 0.7 ps over 5,228 port checks under 12 conditions at
+  each corner), abutted pair (SS 439.1 / 191.1 ps, FF 609.7 / 92.1 ps setup /
+  hold), stand-alone constraints (0.000 ps on 449 and 454 port checks a corner)
+  and the abutment geometry with the M8 supply ports.
+* The run stopped after the ECO's sign-off with its failure, before the
+  ``--release`` runs.
+
 Open
 ----
 
-* The ECO'd database with the fixes of bc17b78 has not yet been through
-  sign-off; r07 (``make release NUM_CORES=12`` from an empty build folder at
-  bc17b78) makes it, and its record is ``runs/r07_release.rst``.
+* ``rtl`` on the ECO'd netlist (see above), listed in ``signoff/pending``.
+* r07, the release run from an empty build folder at one commit, has not been
+  run, so release 1.2 is not made.
+* The router check's one-net marker after round 1 costs a second round.

@@ -122,8 +122,11 @@ State at this commit (figures from the development run of the whole chain at
   53 differences in cycle 0, all in
   `u_calibration.gen_accumulator[2].u_accumulator.u_multiplier_cosine.partial_carry`,
   registers that the ECO does not touch, while its proofs pass every output and
-  every register's next state but 72 bits of the unused phasor entries. It is
-  listed in `signoff/pending` with what is known; its cause is not found. With
+  every register's next state but 72 bits of the unused phasor entries. The same
+  database with the removed bits' read multiplexer inputs fed from the chain
+  nets instead (trial 4's form, which makes a `clk` to `pclk` crossing) passes
+  `rtl`. It is listed in `signoff/pending` with what is known; its cause is not
+  found. With
   the ECO sign-off failed, that run stopped before the `--release` runs.
 - ECO'd database, timing from the stage (setup / hold in ps): shift SS
   1,682.5 / 36.4, TT 1,775.0 / 23.1, FF 1,826.0 / 14.9; func SS 45.5 / 36.4,
