@@ -212,7 +212,10 @@ base build folder of r06 kept (its stages were up to date and not rerun), from
   ``capture_index[9]`` through gates that synthesis shares (the base database
   gives 28 such registers), and entry 2 feeds accumulator 2's phase. The
   registers named lie in a block that the ECO does not touch; the cause is not
-  found, and the trace was a diagnostic run, not a check of the project.
+  found, and the trace was a diagnostic run, not a check of the project. A
+  second copy with the 16 inputs tied to 0 by one new ``TIELOx1_ASAP7_75t_L``
+  (an odb edit, not routed) passed ``--only rtl,crossings`` at 4 threads (rtl 7
+  of 7, crossings 11 of 11); the ECO stage at this commit does not make it.
 * Own checks on the ECO'd database, each with its failure demonstration, all
   passed: scan shift (8 chains, 7,410 flops, no mismatch), four-state reset
   (795 samples), SLVT share 4.43%, clock insertion 282.4 ps and skew 48.0 ps at
@@ -226,7 +229,9 @@ base build folder of r06 kept (its stages were up to date and not rerun), from
 Open
 ----
 
-* ``rtl`` on the ECO'd netlist (see above), listed in ``signoff/pending``.
+* ``rtl`` on the ECO'd netlist (see above), listed in ``signoff/pending``. The
+  next step is the tie cell in the ECO stage (cells_added 14, its derivation in
+  the specification), judged by a routed run.
 * r07, the release run from an empty build folder at one commit, has not been
   run, so release 1.2 is not made.
 * The router check's one-net marker after round 1 costs a second round.

@@ -125,8 +125,10 @@ State at this commit (figures from the development run of the whole chain at
   every register's next state but 72 bits of the unused phasor entries. The same
   database with the removed bits' read multiplexer inputs fed from the chain
   nets instead (trial 4's form, which makes a `clk` to `pclk` crossing) passes
-  `rtl`. It is listed in `signoff/pending` with what is known; its cause is not
-  found. With
+  `rtl`, and so does a copy with those inputs tied to 0 by one new tie cell,
+  which passes `crossings` too (`--only rtl,crossings` on an odb edit, not
+  routed); the ECO stage does not make that change yet. It is listed in
+  `signoff/pending` with what is known; its cause is not found. With
   the ECO sign-off failed, that run stopped before the `--release` runs.
 - ECO'd database, timing from the stage (setup / hold in ps): shift SS
   1,682.5 / 36.4, TT 1,775.0 / 23.1, FF 1,826.0 / 14.9; func SS 45.5 / 36.4,
@@ -237,10 +239,9 @@ at 8 threads, its four-state check now on the patched RTL.
 
 Also run: the ECO stage's repair and reroute on r05's database, to its timing
 report (not signed off); the functional ECO's trials and the development run of
-the whole chain at 98cfa44 on r06's database (see Release 1.2). CI was not run
-after 360205a; the later commits change the ECO stage, its sign-off
-configuration, `signoff/pending`, `runs/` and documents, which CI's targets do
-not read except the four-state check on the patched RTL, unchanged since. Not run: the view and pair checks beyond
+the whole chain at 98cfa44 on r06's database (see Release 1.2). CI (`bash .ci/run`) passed
+from a clean clone of e5986f8 with an empty HOME and only PATH, in 24 minutes at
+8 threads; the later commits change documents, `runs/` and `signoff/pending`. Not run: the view and pair checks beyond
 six times the interface load or 40 ps of input slew.
 
 ## Documents
