@@ -189,9 +189,17 @@ proc load_kind {iterm} {
   return [lindex [dict keys $kinds] 0]
 }
 
-proc register_entry {inst} {
-  # the entry of a phasor register: everything up to its bit index
+# the entry of a phasor register: everything up to its bit index, or nothing
+proc entry_of {inst} {
   if {![regexp {^(.*\\\[[0-9]+\\\])\\\[[0-9]+\\\]} [$inst getName] -> entry]} {
+    return ""
+  }
+  return $entry
+}
+
+proc register_entry {inst} {
+  set entry [entry_of $inst]
+  if {$entry eq ""} {
     fail "[$inst getName] is not a register of an entry"
   }
   return $entry
@@ -200,7 +208,9 @@ set synth_registers {}
 foreach name $::eco_synth_registers {
   dict set synth_registers $name 1
 }
+# registers to take out, and for each phasor entry the first register that stays
 set swept {}
+set kept {}
 foreach inst [$block getInsts] {
   if {![string match {SDFH*} [[$inst getMaster] getName]] || [dict exists $created [$inst getName]]} {
     continue
@@ -208,19 +218,15 @@ foreach inst [$block getInsts] {
   set name [lindex [split [string map {\\ {}} [$inst getName]] {$}] 0]
   if {![dict exists $synth_registers $name]} {
     lappend swept $inst
+  } elseif {[string match {u_apb_control.phasor*} [$inst getName]]} {
+    set entry [entry_of $inst]
+    if {$entry ne "" && ![dict exists $kept $entry]} {
+      dict set kept $entry $inst
+    }
   }
 }
 if {[llength $swept] > $::env(FUNC_ECO_SWEEP_LIMIT)} {
   fail "[llength $swept] registers of the database are not in the new netlist, more than $::env(FUNC_ECO_SWEEP_LIMIT)"
-}
-set kept {}
-foreach inst [$block getInsts] {
-  if {[string match {SDFH*} [[$inst getMaster] getName]] && [lsearch -exact $swept $inst] < 0
-      && [string match {u_apb_control.phasor*} [$inst getName]]} {
-    if {[regexp {^(.*\\\[[0-9]+\\\])\\\[[0-9]+\\\]} [$inst getName] -> entry] && ![dict exists $kept $entry]} {
-      dict set kept $entry $inst
-    }
-  }
 }
 foreach inst $swept {
   set output [pin_net $inst QN]

@@ -215,7 +215,8 @@ if os.environ.get("DISABLE_VIA_GEN"):
 # rounds
 # Where the router check still finds a fault between new wiring and a held net, that
 # held net is released, so its wire is destroyed and it is routed again with the
-# changed nets in a new session, until the router check on the new wiring is clean.
+# changed nets in a new session; a fault on new nets alone routes those nets again.
+# Rounds go on until the router check on the new wiring is clean.
 ROUNDS = 3
 held = [net for net in block.getNets() if is_held(net)]
 unrouted = [net for net in block.getNets() if needs_route(net)]
