@@ -224,7 +224,8 @@ base build folder of r06 kept (its stages were up to date and not rerun), from
   hold), stand-alone constraints (0.000 ps on 449 and 454 port checks a corner)
   and the abutment geometry with the M8 supply ports.
 * The run stopped after the ECO's sign-off with its failure, before the
-  ``--release`` runs.
+  ``--release`` runs. Excerpts of both sign-off logs, the stage's timing and its
+  summary are in ``eco_chain_98cfa44.txt``.
 
 Open
 ----
