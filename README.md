@@ -241,7 +241,10 @@ Also run: the ECO stage's repair and reroute on r05's database, to its timing
 report (not signed off); the functional ECO's trials and the development run of
 the whole chain at 98cfa44 on r06's database (see Release 1.2). CI (`bash .ci/run`) passed
 from a clean clone of e5986f8 with an empty HOME and only PATH, in 24 minutes at
-8 threads; the later commits change documents, `runs/` and `signoff/pending`. Not run: the view and pair checks beyond
+8 threads; the later commits change documents, `runs/` and `signoff/pending`,
+and (79c379b) the ECO stage's search for the registers to take out, whose edit
+on r06's database wrote the same summary as the run at 98cfa44; CI's targets do
+not read the ECO stage. Not run: the view and pair checks beyond
 six times the interface load or 40 ps of input slew.
 
 ## Documents
