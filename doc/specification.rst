@@ -740,10 +740,13 @@ holds as goals.
        5 ps margin and two more to the 20 ps that the flow's shift repair adds
        on every path from ``clk`` to ``pclk``
      - 4
+   * - tie-low cell for the read multiplexer inputs of the removed registers
+       of the unused phasor entries (see below)
+     - 1
    * - total (goal ``cells_added``)
-     - 13
+     - 14
 
-The nets whose wires change are the output net of each added cell (13) and seven
+The nets whose wires change are the output net of each cell added by the change (13) and seven
 nets of the base database whose pins change: the QN nets of ``apb_reset_q`` and
 ``apb_reset_core`` (each gains an inverter), the old input of the first stage of
 ``u_apb_reset_sync`` (which loses it), the buffered ``apb_psel`` (whose loads move
@@ -760,19 +763,30 @@ never written or read) and drops others, differently in each run. Equivalence
 pairs registers by name, so a register of the base database that the patched
 netlist lacks is taken out. The scan loads of its output move to the net of its
 scan input, so that its chain runs on past it, and its other loads, the read
-multiplexer of the unused entry, move to the output of a register of the same
-entry that the patched netlist keeps: that register is in the same ``pclk``
-domain and is never written either, so no path from the chain or from ``clk``
-reaches the read multiplexer. (Moving every load to the scan input, as a first
-version did, made a path from the lockup latch of chain 1, in the ``clk``
-domain, to ``response_data``, which sign-off's ``crossings`` check reported.)
-Its input, clock, scan enable and scan nets, and the output net of the kept
-register, are then routed again, and its own output net is removed.
+multiplexer of the unused entry, move to the output of one new tie-low cell
+(``eco_unused_entry_tie``, net ``eco_unused_entry_low``). A constant brings no
+path from the chain or from ``clk`` to the read multiplexer. Two other sources
+were tried on the routed database, and each failed a sign-off check
+(``runs/eco_trials.rst``): moving every load to the scan input made a path from
+the lockup latch of chain 1, in the ``clk`` domain, to ``response_data``
+(``crossings``), and moving the multiplexer loads to the output of a register of
+the same entry that the patched netlist keeps left the random runs of the
+``rtl`` check with differences from the first cycle. The removed register's
+input, clock, scan enable and scan nets are then routed again, with the tie
+cell's output net, and its own output net is removed.
 
 ``signoff/ladysmith_lin_eco.toml`` names the registers taken out under the
-``[frozen]`` table's exceptions. Its goal ``nets_rerouted`` is the ECO stage's own
-count on release 1.1's database (``edit.txt``): 88 nets routed again (the 20 that follow
+``[frozen]`` table's exceptions. Its goal ``nets_rerouted`` is a ceiling built
+on the ECO stage's own count (``edit.txt``) on release 1.1's database with the
+kept-register version of the sweep: 88 nets routed again (the 20 that follow
 from the change itself, the 23 under new cells, and the nets whose pins change
 with the 16 registers taken out: their data, clock leaf, scan enable and scan
 nets and the outputs of the four kept registers; some nets fall in more than one
-set) and 16 nets removed, 104 in all. Sign-off counts a removed net as rerouted too.
+set) and 16 nets removed, 104 in all. The tie cell adds its output net and the
+nets whose M1 or M2 shapes, or vias down to them, come within 10 nm of its
+0.162 x 0.27 um: at most the 6 M1 tracks (36 nm pitch) across its width and the
+9 M2 tracks (36 nm pitch) across its height, 15 nets. The outputs of the four
+kept registers no longer change pins, but are not taken off the ceiling, since
+one of them may lie under a new cell. The goal is 104 + 1 + 15 = 120; the
+stage's count on each run is in its ``edit.txt``. Sign-off counts a removed net
+as rerouted too.

@@ -154,9 +154,12 @@ foreach entry $::eco_registers {
 # the new netlist lacks is taken out. The scan loads of its output (the next scan
 # input, a lockup latch, a scan-out port) move to the net of its own scan input, so
 # its chain runs on past it. Its other loads, the read multiplexer of the unused
-# entries, move to the output of a register of the same entry that the new netlist
-# keeps: that register is in the same pclk domain and, like the one taken out, is
-# never written, so no path from another clock or from the chain reaches the loads.
+# entries, move to one new tie-low cell (eco_unused_entry_tie). A constant brings no
+# path from another clock or from the chain to those loads. The two other sources
+# tried on the routed database each failed a sign-off check (runs/eco_trials.rst):
+# the register's own scan input net made a clk-to-pclk crossing through the chain,
+# and the output of a kept register of the same entry left the random runs of the
+# rtl check with differences from the first cycle; the tie cell passed both.
 # A load is on the scan path when it is a scan input, a lockup latch's input, or a
 # buffer (the hold buffers of the chains) whose loads are all on the scan path or a
 # scan-out port. A buffer that feeds both kinds stops the stage.
@@ -208,9 +211,8 @@ set synth_registers {}
 foreach name $::eco_synth_registers {
   dict set synth_registers $name 1
 }
-# registers to take out, and for each phasor entry the first register that stays
+# registers to take out
 set swept {}
-set kept {}
 foreach inst [$block getInsts] {
   if {![string match {SDFH*} [[$inst getMaster] getName]] || [dict exists $created [$inst getName]]} {
     continue
@@ -218,12 +220,22 @@ foreach inst [$block getInsts] {
   set name [lindex [split [string map {\\ {}} [$inst getName]] {$}] 0]
   if {![dict exists $synth_registers $name]} {
     lappend swept $inst
-  } elseif {[string match {u_apb_control.phasor*} [$inst getName]]} {
-    set entry [entry_of $inst]
-    if {$entry ne "" && ![dict exists $kept $entry]} {
-      dict set kept $entry $inst
-    }
   }
+}
+# the net of the one tie-low cell, made when the first load needs it
+proc unused_entry_low {} {
+  set net [$::block findNet eco_unused_entry_low]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set master [$::database findMaster TIELOx1_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    fail "no master TIELOx1_ASAP7_75t_L"
+  }
+  set net [new_net eco_unused_entry_low]
+  set tie [odb::dbInst_create $::block $master eco_unused_entry_tie]
+  [$tie findITerm L] connect $net
+  return $net
 }
 if {[llength $swept] > $::env(FUNC_ECO_SWEEP_LIMIT)} {
   fail "[llength $swept] registers of the database are not in the new netlist, more than $::env(FUNC_ECO_SWEEP_LIMIT)"
@@ -231,11 +243,7 @@ if {[llength $swept] > $::env(FUNC_ECO_SWEEP_LIMIT)} {
 foreach inst $swept {
   set output [pin_net $inst QN]
   set scan_input [pin_net $inst SI]
-  set entry [register_entry $inst]
-  if {![dict exists $kept $entry]} {
-    fail "no register of $entry is kept, so the loads of [$inst getName] have no source in its domain"
-  }
-  set source [pin_net [dict get $kept $entry] QN]
+  register_entry $inst
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] eq $inst} {
       continue
@@ -244,7 +252,7 @@ foreach inst $swept {
     if {[load_kind $iterm] eq "scan"} {
       $iterm connect $scan_input
     } else {
-      $iterm connect $source
+      $iterm connect [unused_entry_low]
     }
   }
   foreach bterm [$output getBTerms] {

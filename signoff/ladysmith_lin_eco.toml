@@ -20,23 +20,24 @@ reason = "each domain's timed reset, synchronized into the other domain as a lev
 start = "build/ladysmith_lin/handoff/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = ["u_apb_control.phasor[12]*", "u_apb_control.phasor[13]*", "u_apb_control.phasor[14]*", "u_apb_control.phasor[15]*"]
-reason = "a functional ECO on the base hand-off database: new cells go into free sites and no base cell moves; the bits of the unused phasor entries 12 to 15 that the patched netlist lacks are taken out, and the read multiplexer loads of each move to a kept register of the same entry"
+reason = "a functional ECO on the base hand-off database: new cells go into free sites and no base cell moves; the bits of the unused phasor entries 12 to 15 that the patched netlist lacks are taken out, and the read multiplexer loads of each move to one new tie-low cell"
 
-# ECO targets, derived in the specification (Functional ECO). nets_rerouted is the
-# ECO stage's own count (edit.txt): 88 nets routed again and 16 nets removed with
-# the registers taken out, which sign-off counts too; 20 of them follow from the
-# change itself.
+# ECO targets, derived in the specification (Functional ECO): 13 cells from the
+# change and one tie-low cell for the unused entries' read multiplexer. nets_rerouted
+# is at most the ECO stage's count on release 1.1's database before the tie cell
+# (88 nets routed again, 16 removed, which sign-off counts too), plus the tie cell's
+# output net and the nets whose M1 or M2 shapes can cross its sites (at most 15).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 13
+max = 14
 
 [[goal]]
 figure = "nets_rerouted"
-max = 104
+max = 120
 
 # the failing case: the clock-ratio reset run on the frozen handshake
 [[fault]]
