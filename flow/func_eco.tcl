@@ -429,10 +429,12 @@ proc is_fill {master_name} {
   return [expr {[string match {FILLER*} $master_name] || [string match {DECAP*} $master_name]}]
 }
 
+# the rows at each height: the rows beside a macro or the outline's notch are cut in
+# two at the same height, and each part is searched
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict set rows [$box yMin] $row
+  dict lappend rows [$box yMin] $row
 }
 set row_bottoms [lsort -integer [dict keys $rows]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -449,8 +451,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc free_run {row_y x width} {
-  set row [dict get $::rows $row_y]
+proc free_run {row row_y x width} {
   set box [$row getBBox]
   if {$x < [$box xMin] || $x + $width > [$box xMax]} {
     return ""
@@ -479,28 +480,30 @@ proc place_cell {inst target} {
     if {$dy > 10 * $::row_height} {
       continue
     }
-    set row [dict get $::rows $row_y]
-    set origin [[$row getBBox] xMin]
-    set center_site [expr {int(($tx - $width / 2 - $origin) / $::site_width)}]
-    for {set step 0} {$step < 200} {incr step} {
-      foreach sign {1 -1} {
-        set x [expr {$origin + ($center_site + $sign * $step) * $::site_width}]
-        set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
-        if {$cost >= $best_cost} {
-          continue
-        }
-        set run [free_run $row_y $x $width]
-        if {$run ne ""} {
-          set best [list $row_y $x [lindex $run 0]]
-          set best_cost $cost
+    foreach row [dict get $::rows $row_y] {
+      set origin [[$row getBBox] xMin]
+      set center_site [expr {int(($tx - $width / 2 - $origin) / $::site_width)}]
+      for {set step 0} {$step < 200} {incr step} {
+        foreach sign {1 -1} {
+          set x [expr {$origin + ($center_site + $sign * $step) * $::site_width}]
+          set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+          if {$cost >= $best_cost} {
+            continue
+          }
+          set run [free_run $row $row_y $x $width]
+          if {$run ne ""} {
+            set best [list $row_y $x [lindex $run 0] $row]
+            set best_cost $cost
+          }
         }
       }
     }
   }
   if {$best eq ""} {
-    fail "no free sites near [$inst getName]"
+    fail [format "no free sites near %s, whose place is %.3f %.3f" [$inst getName] \
+            [expr {double($tx) / $::dbu}] [expr {double($ty) / $::dbu}]]
   }
-  lassign $best row_y x fill
+  lassign $best row_y x fill row
   foreach filler $fill {
     set entries {}
     foreach occupant [dict get $::occupants $row_y] {
@@ -512,12 +515,30 @@ proc place_cell {inst target} {
     odb::dbInst_destroy $filler
     incr ::fillers_removed
   }
-  $inst setOrient [[dict get $::rows $row_y] getOrient]
+  $inst setOrient [$row getOrient]
   $inst setLocation $x $row_y
   $inst setPlacementStatus PLACED
   dict lappend ::occupants $row_y [list $x [expr {$x + $width}] $inst]
   puts [format "func eco: %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
           [expr {double($x) / $::dbu}] [expr {double($row_y) / $::dbu}]]
+}
+
+# The tie-low cell drives constants, so its place sets no timing. It goes beside the
+# load nearest the middle of its loads, since the middle itself can fall on a macro
+# or outside the rows when the loads lie on both sides of one.
+set tie [$block findInst eco_unused_entry_tie]
+if {$tie ne "NULL" && [dict exists $targets eco_unused_entry_tie]} {
+  set middle [dict get $targets eco_unused_entry_tie]
+  set best 1e18
+  foreach iterm [[pin_net $tie L] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $tie && [distance [inst_center $load] $middle] < $best} {
+      set best [distance [inst_center $load] $middle]
+      dict set targets eco_unused_entry_tie [inst_center $load]
+    }
+  }
+  puts [format "func eco: eco_unused_entry_tie goes beside its load nearest %.3f %.3f" \
+          [expr {double([lindex $middle 0]) / $dbu}] [expr {double([lindex $middle 1]) / $dbu}]]
 }
 
 set fillers_removed 0
