@@ -788,5 +788,7 @@ nets whose M1 or M2 shapes, or vias down to them, come within 10 nm of its
 9 M2 tracks (36 nm pitch) across its height, 15 nets. The outputs of the four
 kept registers no longer change pins, but are not taken off the ceiling, since
 one of them may lie under a new cell. The goal is 104 + 1 + 15 = 120; the
-stage's count on each run is in its ``edit.txt``. Sign-off counts a removed net
+stage's count on each run is in its ``edit.txt``. On r07 it was 85 nets routed
+again (26 of them under new cells, against 23 before the tie cell) and 16 removed, 101
+in all, which sign-off counted as 99 rerouted nets. Sign-off counts a removed net
 as rerouted too.

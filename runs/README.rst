@@ -123,3 +123,27 @@ the record names sign-off. Ideal clocks before the clock tree.
      - routing, LVS, DRC pass in sign-off
      - 8,633
      - ``eco_trials.rst``
+   * - r07, first attempt
+     - 56fc771, ``make release NUM_CORES=12`` in a clean clone, empty build
+       folder
+     - base to final report; the ECO stage stopped in placement (no site
+       found for the tie cell); no sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - ``eco_trials.rst``
+   * - r07
+     - f93eea8, ``make release NUM_CORES=12`` in a clean clone, empty build
+       folder
+     - base and functional ECO, both signed off (SIGNOFF PASS each), own checks
+       on the ECO'd database, ``--release`` on both
+     - +45.7 (sign-off, ECO and base)
+     - 0
+     - +14.9 (func and shift, sign-off, ECO and base)
+     - 0
+     - 0 router violations; DRC, LVS, routing pass in sign-off
+     - 8,633 (ECO); 8,637 (base)
+     - ``r07_release.rst``

@@ -3,9 +3,8 @@ ECO trials: the reset hand-over on r06's database
 
 These trials run ``make func-eco`` on a copy of r06's build folder, the release
 1.1 database, which a clean ``make release NUM_CORES=12`` at 4634db8 rebuilds
-with every figure unchanged. They are development runs at 8 threads, not the
-release run: r07 (one ``make release`` from an empty build folder at one commit)
-has not been run.
+with every figure unchanged. They are development runs (8 threads unless said),
+not the release run; r07, the release run, is recorded in ``r07_release.rst``.
 
 Failing case
 ------------
@@ -227,12 +226,35 @@ base build folder of r06 kept (its stages were up to date and not rerun), from
   ``--release`` runs. Excerpts of both sign-off logs, the stage's timing and its
   summary are in ``eco_chain_98cfa44.txt``.
 
+Tie cell in the sweep, and the first r07 attempt
+------------------------------------------------
+
+* The ECO stage now ties the read multiplexer inputs of the removed phasor bits
+  low through one new ``TIELOx1_ASAP7_75t_L`` (``eco_unused_entry_tie``), the
+  form that passed ``rtl`` and ``crossings`` as an odb edit above; goal
+  ``cells_added`` 14, ceiling ``nets_rerouted`` 120 (derivation in the
+  specification, Functional ECO); the ``rtl`` row left ``signoff/pending``,
+  since the command wants no row under which nothing fails.
+* First r07 attempt, ``make release NUM_CORES=12`` in a clean clone of 56fc771
+  with an empty build folder, 01:15 UTC: the base flow ran to the final report
+  and GDS by 02:20 (about 65 minutes, on a new machine), and the ECO stage
+  stopped in placement: "no free sites near eco_unused_entry_tie". The place
+  search kept one row per height, while the rows beside a macro and the
+  outline's notch are cut in two at the same height (``ROW_198_1`` from 2.16 to
+  132.73 um and ``ROW_198_2`` from 153.52 um, for example), so at 58.7 um only
+  the right-hand part was searched. The earlier cells all lie in uncut rows,
+  which is why no run met it before. The stage now searches every row at each
+  height, puts the tie cell beside the load nearest the middle of its loads
+  (the middle was 107.7, 63.5 um) and names the place when it finds none
+  (f93eea8).
+* Edit at f93eea8 on the base database of that attempt (copied into the
+  development build folder), 3 threads: the tie cell at 115.776, 58.590 um; 14
+  cells added, 16 removed, 0 resized; 19 filler cells removed; 26 nets under
+  new cells (23 before); 85 nets to route and 16 removed, ``nets_rerouted 101``;
+  shift hold after the repair 36.5 / 22.9 / 14.9 ps at SS / TT / FF.
+
 Open
 ----
 
-* ``rtl`` on the ECO'd netlist (see above), listed in ``signoff/pending``. The
-  next step is the tie cell in the ECO stage (cells_added 14, its derivation in
-  the specification), judged by a routed run.
-* r07, the release run from an empty build folder at one commit, has not been
-  run, so release 1.2 is not made.
-* The router check's one-net marker after round 1 costs a second round.
+* The router check's one-net marker after round 1 (``net3893``) costs a second
+  round; r07 met it too.

@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![layout](runs/ladysmith_lin_layout.png)
 
-The picture shows run r06: the placed cells shaded by unit, the six SRAMs, the
+The picture shows run r06 (the ECO of release 1.2 adds 14 cells to it and takes out 16): the placed cells shaded by unit, the six SRAMs, the
 notch left for the band's clock divider, and the pin groups on each edge. Data
 enters on the south edge (`south_data`) and from the band below on the west
 edge (`west_data`), is corrected in the east half, and leaves on the north edge
@@ -23,7 +23,13 @@ edge (`west_data`), is corrected in the east half, and leaves on the north edge
 RTL frozen at commit 16a881a. Outline from 54% utilization: die bounding box
 224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-The block signs off on run r06. `make release NUM_CORES=12` ran from an empty
+The hand-off is release 1.2, the ECO'd database of run r07 (`make release
+NUM_CORES=12` from an empty build folder in a clean clone of commit f93eea8),
+which signs off with SIGNOFF PASS for the base and for the ECO; see Release 1.2
+for its figures and what was run. Its base is release 1.1, run r06, whose
+figures follow.
+
+Release 1.1 signs off on run r06. `make release NUM_CORES=12` ran from an empty
 build folder in a clean clone of commit bfd8121 (RTL of 16a881a), with nothing
 set by hand, stopped or restarted: every flow stage, the ECO stage (every slack
 over its margins, so the final database is handed off unrepaired), the views,
@@ -34,7 +40,9 @@ committed record); not applicable: frozen, antenna, rebuilt, levels, faults.
 The release run that followed (`--release`, nothing may be open) gave SIGNOFF
 PASS with the same 29 checks. A recording run of its own on the same database
 (the command of `make record`) then wrote r06's figures to `runs/signoff.csv`.
-`signoff/pending` has no row of the base configuration; it lists the ECO sign-off's misses (see Release 1.2). The run record is `runs/r06_release.rst`.
+`signoff/pending` is gone: no row is open in either configuration. The run
+record is `runs/r06_release.rst`. r07 rebuilt this database with the same
+figures (Release 1.2).
 
 | Target | Limit | Measured (r06, `make release` at bfd8121) | Source | State |
 | --- | --- | --- | --- | --- |
@@ -66,86 +74,76 @@ that puts the deep `clk` tree 46 ps later than routed and the chain-heavy `pclk`
 tree only 13 ps later. The flow's shift repair holds those paths to 20 ps more
 hold than the constraints ask; on r06 they lost 19.7 ps and kept +21.4 ps.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 fixes the reset hand-over between the two clock domains as a
-functional ECO on release 1.1's database. With `clk` slower than `pclk` (100 ns
-against 10 ns), a `presetn` pulse of four `pclk` cycles, the specification's
-minimum, can fall between two `clk` edges. The core side of the command
-handshake is then never reset, the APB side raises the next request while the
-core side still runs the one the reset cut, and a capture read hangs. The new
-testbench run `reset_ratio` shows it on the frozen RTL: three hung transfers,
-PSLVERR and a stale word on capture reads, a tap load taking effect after the
-reset, and cut window writes that land the data written after the reset.
+functional ECO on release 1.1's database, and its hand-off is the ECO'd
+database and the views built from it. Run r07 made it: `make release
+NUM_CORES=12` in a clean clone of commit f93eea8 with an empty build folder
+(02:47 to about 05:15 UTC on 2026-12-24), with nothing set by hand, stopped or
+restarted. It rebuilt release 1.1's database from the frozen RTL, flow and
+constraints, ran the ECO stage on it, built the views from the ECO'd database,
+and gave SIGNOFF PASS for the base (28 checks) and for the ECO (30 checks), every
+own check and failure demonstration on the ECO'd database, and then SIGNOFF
+PASS in the release runs (`--release`, nothing may be open) of both
+configurations, whose reports read verdict PASS, release true, no check unrun.
+The record is `runs/r07_release.rst`; the ECO's trials are in
+`runs/eco_trials.rst`.
+
+The fault: with `clk` slower than `pclk` (100 ns against 10 ns), a `presetn`
+pulse of four `pclk` cycles, release 1.1's minimum, can fall between two `clk`
+edges. The core side of the command handshake is then never reset, the APB
+side raises the next request while the core side still runs the one the reset
+cut, and a capture read hangs. The testbench run `reset_ratio` shows it on the
+frozen RTL (three hung transfers, PSLVERR and a stale word on capture reads, a
+tap load taking effect after the reset, cut window writes that land the data
+written after the reset) and passes on the patched RTL and in the sign-off's
+gate simulation of the ECO'd netlist (r07: `final/test=reset_ratio` passes from
+four initial states); the sign-off's fault run puts the frozen
+`apb_control.sv` back and sees the bench fail.
 
 The change (`eco/reset_handshake.patch`) holds an APB reset toward the core side
 until the core side's copy of it comes back synchronized, and the APB side takes
 up no transfer until then. `rst_n` must now be held for four `pclk` cycles and two
 `clk` cycles. The specification (Resets, Functional ECO) and the interface
-describe it, and `doc/design_review.rst` lists the review of the change. The
-frozen RTL, flow and constraints still rebuild release 1.1's database, and `make
-func-eco` applies the change to it: the patched RTL is synthesized with the
-base settings, the changed registers' cones are copied from that netlist into
-the hand-off database, the new cells go into filler sites with no base cell
-moved, the three new flops join one scan chain, the new `clk` to `pclk` path gets
-hold buffers up to the flow's crossing margin, and only the nets whose pins
-changed or that cross a new cell's sites are routed again, every other wire held
-as it was. `signoff/ladysmith_lin_eco.toml` signs off the result with a
-`[frozen]` table against the base database, the patched RTL's netlist, the
-patched testbench and the ECO's own goals.
+describe it, and `doc/design_review.rst` lists the review of the change. `make
+func-eco` applies it to the hand-off database: the patched RTL is synthesized
+with the base settings, the changed registers' cones are copied from that
+netlist, the new cells go into filler sites with no base cell moved, the three
+new flops join one scan chain, the new `clk` to `pclk` path gets hold buffers up
+to the flow's crossing margin, the 16 registers of the unused phasor entries
+that the patched synthesis drops are taken out (their scan loads to their scan
+inputs, their read multiplexer inputs tied low by one tie cell), and only the
+nets whose pins changed or that cross a new cell's sites are routed again,
+every other wire held as it was. `signoff/ladysmith_lin_eco.toml` signs off
+the result with a `[frozen]` table against the base database, the patched RTL's
+netlist, the patched testbench and the ECO's own goals.
 
-State at this commit (figures from the development run of the whole chain at
-98cfa44 unless said; the run record is `runs/eco_trials.rst`):
+Release 1.2 against its base, both from r07 (sign-off unless named):
 
-- `reset_ratio` fails on the frozen RTL and passes on the patched RTL, and the
-  sign-off command's bench runs all twelve runs on the patched RTL (pass). The
-  command's fault run puts the frozen `apb_control.sv` back into the patched copy
-  and expects the bench to fail (pass).
-- The routing of the changed nets is closed. Each held net stays an ordinary
-  net on a FIXED copy of its own wire, which the router reads as fixed and never
-  rips up, so it keeps every rule between new and held wiring; held nets more than
-  3 um from the new guides are read as special wiring to shorten its passes. 88
-  nets are routed (13 new-cell outputs, the base nets whose pins change, 23 nets
-  under new cells, and the nets of the 16 unused phasor registers taken out),
-  in two rounds of about 25 minutes each at 12 threads; the router check in a new
-  session then finds no marker on the new wiring, and every held wire comes back
-  bit for bit.
-- `make release NUM_CORES=12` in the development checkout at 98cfa44, with the
-  base build folder of r06 kept (its stages up to date, so not rerun; not a clean
-  build): the base sign-off gave SIGNOFF PASS (29 checks, record within 2%), and
-  the ECO's sign-off gave SIGNOFF FAIL with 30 checks passed and one failed.
-  Passed among them: frozen (no base cell moved, 16 removed registers named as
-  exceptions), goals (cells moved 0, cells added 13, nets rerouted within 104),
-  equivalence with the patched synthesis, routing, LVS, DRC, crossings, slack in
-  both modes at SS, TT and FF, clocks, bench, gate simulation, coverage,
-  mutants, power, IR drop and the record. Failed: `rtl`, whose random runs report
-  53 differences in cycle 0, all in
-  `u_calibration.gen_accumulator[2].u_accumulator.u_multiplier_cosine.partial_carry`,
-  registers that the ECO does not touch, while its proofs pass every output and
-  every register's next state but 72 bits of the unused phasor entries. The same
-  database with the removed bits' read multiplexer inputs fed from the chain
-  nets instead (trial 4's form, which makes a `clk` to `pclk` crossing) passes
-  `rtl`, and so does a copy with those inputs tied to 0 by one new tie cell,
-  which passes `crossings` too (`--only rtl,crossings` on an odb edit, not
-  routed); the ECO stage does not make that change yet. It is listed in
-  `signoff/pending` with what is known; its cause is not found. With
-  the ECO sign-off failed, that run stopped before the `--release` runs.
-- ECO'd database, timing from the stage (setup / hold in ps): shift SS
-  1,682.5 / 36.4, TT 1,775.0 / 23.1, FF 1,826.0 / 14.9; func SS 45.5 / 36.4,
-  TT 251.5 / 23.1, FF 279.0 / 14.9 (release 1.1: 45.7 and 36.5 / 23.2 / 14.9).
-- Own checks on the ECO'd database in the same run, each with its failure
-  demonstration (pass): scan shift through 8 chains and 7,410 flops with no
-  mismatch (release 1.1: 7,423; 16 taken out, 3 added); four-state reset on the
-  patched RTL, 795 samples; SLVT share 4.43%; clock insertion 282.4 ps and skew
-  48.0 ps at SS; Liberty views against flat timing, worst 0.7 ps over 5,228 port
-  checks under 12 conditions at SS, TT and FF; abutted pair SS 439.1 / 191.1 ps
-  and FF 609.7 / 92.1 ps (setup / hold); stand-alone constraints 0.000 ps on 449
-  and 454 port checks a corner; abutment geometry from the LEF, now with the M8
-  supply ports (line-up passes, the 8.10 um gap between instances reported).
-- Not run: r07, the release run (one `make release` from an empty build folder
-  at one commit, base and ECO, about four and a half hours at 12 threads), and
-  so release 1.2 is not made. Release 1.1 stays the signed-off hand-off. At this
-  commit `make release` stops after the ECO's sign-off on its `rtl` miss.
+| Figure | Limit or goal | Base (release 1.1 database) | ECO (release 1.2 hand-off) | State |
+| --- | --- | --- | --- | --- |
+| setup at SS, func | 0 ps | +45.7 ps | +45.7 ps | met |
+| hold, func and shift (SS, TT, FF) | 0 ps, 5 ps aimed | +36.5, +23.2, +14.9 ps | +36.4, +23.1, +14.9 ps | met |
+| shift setup at SS, `scan_en` timed | 0 ps | +1,682.3 ps | +1,682.5 ps | met |
+| cells moved, added | 0, at most 14 | | 0, 14 (16 removed) | met |
+| nets rerouted | at most 120 | | 99 (the stage's count: 85 routed, 16 removed) | met |
+| placed cells, cell area | | 67,054, 8,637.3 um2 | 67,052, 8,633.3 um2 | |
+| clock insertion and skew at SS (`make check-clock`) | 350 ps, 80 ps | r06: 282.3, 47.9 ps | 282.4, 48.0 ps | met |
+| clock skew, port skew (sign-off) | 30 ps port skew | 42.8, 21.8 ps | 42.7, 21.9 ps | met |
+| power at TT | | 58.0 mW | 58.0 mW | |
+| static IR drop | 2% per rail | 1.00% (6.98 mV) | 1.00% (6.98 mV) | met |
+| DRC, LVS, routing | no marker | clean | clean | met |
+| scan shift (`make check-scan`) | | r06: 8 chains, 7,423 flops | 8 chains, 7,410 flops, no mismatch | met |
+| SLVT share | 35% | r06: 4.43% | 4.43% | met |
+| Liberty views against flat timing | 5 ps | | 0.7 ps over 5,228 checks and 12 conditions a corner | met |
+| abutted pair (setup / hold) | 0 ps | | SS 439.1 / 191.1, FF 609.7 / 92.1 ps | met |
+| run time | | 52 min synthesis to final report | 37 min ECO stage (routing 26 min in two rounds) | |
+
+The lock check was not applicable in r07 ("there is no ../shared/lock"), since
+the clean clone lay where no lock folder stands beside it; `signoff lock` in the
+development checkout at f93eea8 passed. The own checks ran on the ECO'd
+database only; for the base, r06's figures stand.
 
 ## Open items and weaknesses
 
@@ -170,14 +168,17 @@ not run on that database.
 - `scan_en` reaches the scan enables through a serial chain of about 17 BUFx5
   placement buffers. It meets the 4 ns budget with wide margin but is long.
 - Release 1.1's reset hand-over misses a reset shorter than a `clk` cycle at
-  clock ratios below one (see Release 1.2); release 1.2's ECO is not signed off
-  yet: its sign-off fails on the `rtl` check's random runs (cause not found), and
-  r07 was not run.
+  clock ratios below one; release 1.2 fixes it (see Release 1.2).
+- The cause of the `rtl` check's random-run differences on an earlier form of
+  the ECO, which fed the removed phasor bits' read multiplexer from a kept
+  register of the same entry (53 differences in cycle 0 in accumulator 2, a
+  block the ECO does not touch), was not found; the tie cell of release 1.2
+  passes the check (`runs/eco_trials.rst`).
 - The ECO's router check finds one marker group on one new net (`net3893`, M3
   end-of-line keep-out and spacing on the net alone) after the first round in
   every run, at the same place, which the router itself does not report; a
   second round routes that net again and clears it, which doubles the stage's
-  routing time.
+  routing time (r07: 13.5 and 12.5 minutes at 12 threads).
 - A calibration whose kernel write falls within about four `clk` cycles after
   an APB reset writes entry 0 with tag 0, because CAL_TARGET and CAL_TAG reset
   at once while the abort reaches the engine later (review finding E2, as old
@@ -191,10 +192,11 @@ not run on that database.
 ## Hand-off views
 
 `make views` builds every view into `build/views` from the hand-off database,
-which from this commit is the ECO'd one (`make func-eco`); release 1.1's views
-came from r06's database. `make signoff` builds them as part of the release
-run. They were built from the ECO'd database in the development run at 98cfa44,
-and the view, pair, stand-alone constraint and abutment checks passed on them.
+the ECO'd one (`make func-eco`); release 1.1's views came from r06's database.
+`make signoff` builds them as part of the release run. In r07 they were built
+from the ECO'd database, with the M8 supply straps in the LEF as pins beside the
+M9 ones, and the view, pair, stand-alone constraint and abutment checks passed
+on them.
 
 | View | File in `build/views` | Built by |
 | --- | --- | --- |
@@ -237,15 +239,21 @@ threads on the machine shared with the runs above, and again the same way at
 ECO's make targets in place it passed again the same way at 360205a, in 27 minutes
 at 8 threads, its four-state check now on the patched RTL.
 
-Also run: the ECO stage's repair and reroute on r05's database, to its timing
-report (not signed off); the functional ECO's trials and the development run of
-the whole chain at 98cfa44 on r06's database (see Release 1.2). CI (`bash .ci/run`) passed
-from a clean clone of e5986f8 with an empty HOME and only PATH, in 24 minutes at
-8 threads; the later commits change documents, `runs/` and `signoff/pending`,
-and (79c379b) the ECO stage's search for the registers to take out, whose edit
-on r06's database wrote the same summary as the run at 98cfa44; CI's targets do
-not read the ECO stage. Not run: the view and pair checks beyond
-six times the interface load or 40 ps of input slew.
+Run for release 1.2: r07, one `make release NUM_CORES=12` in a clean clone of
+f93eea8 (both sign-offs, the views, every own check and failure demonstration
+on the ECO'd database, and `signoff run --release` on both configurations; see
+Release 1.2 and `runs/r07_release.rst`). Before it: the ECO stage's repair and
+reroute on r05's database, to its timing report (not signed off); the
+functional ECO's trials and the development run of the whole chain at 98cfa44
+on r06's database; a first r07 attempt at 56fc771, stopped by the ECO stage's
+placement (`runs/eco_trials.rst`); the ECO stage's edit at f93eea8 on that
+attempt's base database and `signoff run --only rtl,crossings,equiv` on the
+edited database (all three passed). CI (`bash .ci/run`) passed from a clean
+clone of 56fc771 with an empty HOME and only PATH, in 17 minutes at 3 threads
+beside the first r07 attempt; f93eea8 changes only the ECO stage, which CI's
+targets do not read. Not run: the own checks on the base database in r07 (r06's
+figures stand for it), and the view and pair checks beyond six times the
+interface load or 40 ps of input slew.
 
 ## Documents
 
