@@ -183,5 +183,5 @@ which reported its own FAIL verdict::
 Not run in r07: the own checks on the base database (it is no longer the
 hand-off; r06's figures stand for it), and the view and pair checks beyond six
 times the interface load or 40 ps of input slew. The layout picture in the
-README is r06's; the ECO'd database differs from it by 14 cells and 16 removed
-registers.
+README (``ladysmith_lin_layout.png``) was drawn after the run from r07's ECO'd
+GDS with the command of ``make image``.

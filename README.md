@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![layout](runs/ladysmith_lin_layout.png)
 
-The picture shows run r06 (the ECO of release 1.2 adds 14 cells to it and takes out 16): the placed cells shaded by unit, the six SRAMs, the
+The picture (`make image`, `flow/layout_image.py`) shows the release 1.2 hand-off, r07's ECO'd database: the placed cells shaded by unit, the six SRAMs, the
 notch left for the band's clock divider, and the pin groups on each edge. Data
 enters on the south edge (`south_data`) and from the band below on the west
 edge (`west_data`), is corrected in the east half, and leaves on the north edge
