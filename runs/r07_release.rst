@@ -157,6 +157,13 @@ unrun. In all four runs the record check compared the figures with the
 committed ``runs/signoff.csv`` (r06's base figures and trial 4's ECO figures)
 and found each within 2%.
 
+A recording run of its own on the same databases followed (``make record
+NUM_CORES=12`` in the clone, 05:17 to 05:43 UTC; SIGNOFF PASS for both, the
+record check not applicable while recording) and wrote r07's figures to
+``runs/signoff.csv``: the base rows came out equal to r06's, and three ECO rows
+moved from trial 4's figures (cell area 8,633.24 to 8,633.28 um2, setup slack
+45.76 to 45.69 ps, wire length 286,079 to 286,126 um).
+
 Own checks on the ECO'd database, each followed by its failure demonstration,
 which reported its own FAIL verdict::
 

@@ -23,7 +23,7 @@ ladysmith_lin_eco,bench_chain_latency,3
 ladysmith_lin_eco,bench_corrected_samples,25034
 ladysmith_lin_eco,bench_correction_latency,12
 ladysmith_lin_eco,bench_stream_cycles,12517
-ladysmith_lin_eco,cell_area_um2,8633.24
+ladysmith_lin_eco,cell_area_um2,8633.28
 ladysmith_lin_eco,core_area_um2,22842.8
 ladysmith_lin_eco,correction_samples_per_cycle,2
 ladysmith_lin_eco,die_area_um2,24261.1
@@ -33,7 +33,7 @@ ladysmith_lin_eco,hold_slack_ns,0.014874
 ladysmith_lin_eco,max_delays_ns,0.833
 ladysmith_lin_eco,period_ns,0.833
 ladysmith_lin_eco,power_mw,57.9623
-ladysmith_lin_eco,setup_slack_ns,0.04576
+ladysmith_lin_eco,setup_slack_ns,0.045689
 ladysmith_lin_eco,synth_cells,57078
 ladysmith_lin_eco,timed_endpoints,38152
-ladysmith_lin_eco,wire_length_um,286079
+ladysmith_lin_eco,wire_length_um,286126
