@@ -87,7 +87,10 @@ and gave SIGNOFF PASS for the base (28 checks) and for the ECO (30 checks), ever
 own check and failure demonstration on the ECO'd database, and then SIGNOFF
 PASS in the release runs (`--release`, nothing may be open) of both
 configurations, whose reports read verdict PASS, release true, no check unrun.
-A recording run of its own on the same databases (`make record`) then wrote
+Tag `v1.2` marks the commit that carries this README and the r07 record; its
+flow, ECO stage, patch and constraints are those of f93eea8, and the commits
+after it change documents, `runs/` (the record, the layout picture and
+`runs/signoff.csv`) only. A recording run of its own on the same databases (`make record`) then wrote
 r07's figures to `runs/signoff.csv` (base rows unchanged from r06). The record
 is `runs/r07_release.rst`; the ECO's trials are in
 `runs/eco_trials.rst`.
