@@ -255,8 +255,10 @@ placement (`runs/eco_trials.rst`); the ECO stage's edit at f93eea8 on that
 attempt's base database and `signoff run --only rtl,crossings,equiv` on the
 edited database (all three passed). CI (`bash .ci/run`) passed from a clean
 clone of 56fc771 with an empty HOME and only PATH, in 17 minutes at 3 threads
-beside the first r07 attempt; f93eea8 changes only the ECO stage, which CI's
-targets do not read. Not run: the own checks on the base database in r07 (r06's
+beside the first r07 attempt, and again the same way from a clean clone of
+1fbec3c (tag v1.2) in 16 minutes at 8 threads; f93eea8 changes only the ECO
+stage, which CI's targets do not read, and the commit after 1fbec3c changes
+this README only. Not run: the own checks on the base database in r07 (r06's
 figures stand for it), and the view and pair checks beyond six times the
 interface load or 40 ps of input slew.
 
