@@ -124,7 +124,7 @@ every other wire held as it was. `signoff/ladysmith_lin_eco.toml` signs off
 the result with a `[frozen]` table against the base database, the patched RTL's
 netlist, the patched testbench and the ECO's own goals.
 
-Release 1.2 against its base, both from r07 (sign-off unless named):
+Release 1.2 against its base, both columns from r07 (`make release NUM_CORES=12` at f93eea8; sign-off figures unless the row names an own check), except the cells marked r06, which come from r06 at bfd8121:
 
 | Figure | Limit or goal | Base (release 1.1 database) | ECO (release 1.2 hand-off) | State |
 | --- | --- | --- | --- | --- |
