@@ -99,8 +99,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 image: runs/ladysmith_lin_layout.png
 
 # The hand-off GDS is a link, and the picture reads the DEF that lies beside its target.
-runs/ladysmith_lin_layout.png: $(FUNC_ECO_HANDOFF)/timing.txt flow/layout_image.py
-	klayout -zz -r flow/layout_image.py -rd gds=$(realpath $(FUNC_ECO_HANDOFF)/6_final.gds) -rd image=$@ -rd width=800
+runs/ladysmith_lin_layout.png: $(FUNC_ECO2_HANDOFF)/timing.txt flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$(realpath $(FUNC_ECO2_HANDOFF)/6_final.gds) -rd image=$@ -rd width=800
 
 # own checks
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
@@ -121,6 +121,7 @@ clean:
 
 include flow/eco.mk
 include flow/func_eco.mk
+include flow/func_eco2.mk
 include checks.mk
 
 # continuous integration
@@ -140,54 +141,59 @@ ci: test-model bench place check-floorplan check-floorplan-fault signoff-early c
 	$(MAKE) --no-print-directory check-scan CHECKS_NETLIST=$(CHECKS_DIR)/3_place.v
 
 # hand-off views
-# Every view comes from the hand-off database, which the functional ECO links in
-# $(FUNC_ECO_HANDOFF). GDS, netlist and SPEF are copied as they are, and the constraints as
+# Every view comes from the hand-off database, which the second functional ECO links
+# in $(FUNC_ECO2_HANDOFF). GDS, netlist and SPEF are copied as they are, and the constraints as
 # stand-alone copies, one a mode and corner; the LEF is written from the database
 # and the three Liberty views one corner a session, from the constraints without
 # the port driver.
 VIEWS = build/views
 
 .PHONY: views signoff
-views: func-eco
+views: func-eco func-eco2
 	@mkdir -p $(VIEWS)
-	cp $(FUNC_ECO_HANDOFF)/6_final.gds $(VIEWS)/ladysmith_lin.gds
-	cp $(FUNC_ECO_HANDOFF)/6_final.v $(VIEWS)/ladysmith_lin.v
-	cp $(FUNC_ECO_HANDOFF)/6_final.spef $(VIEWS)/ladysmith_lin.spef
+	cp $(FUNC_ECO2_HANDOFF)/6_final.gds $(VIEWS)/ladysmith_lin.gds
+	cp $(FUNC_ECO2_HANDOFF)/6_final.v $(VIEWS)/ladysmith_lin.v
+	cp $(FUNC_ECO2_HANDOFF)/6_final.spef $(VIEWS)/ladysmith_lin.spef
 	$(MAKE) --no-print-directory view-sdc
 	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(SDC_MODES),$(call sdc_copy,$(mode),$(corner)))) $(VIEWS)/
-	VIEW_DB=$(FUNC_ECO_HANDOFF)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
+	VIEW_DB=$(FUNC_ECO2_HANDOFF)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
 	$(MAKE) --no-print-directory check-views-write
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS_DIR)/ladysmith_lin_$${corner}_early.lib $(VIEWS)/; done
 
-# full sign-off from a clean checkout: every stage, the timing ECO stage, the
-# functional ECO, the views, the command on the base database and on the ECO'd one,
-# and the own checks on the ECO'd hand-off. The two command runs go side by side,
-# each at half the threads, with their output in a log each. The record checks
-# compare the figures with runs/signoff.csv.
+# full sign-off from a clean checkout: every stage, the timing ECO stage, both
+# functional ECOs, the views, the command on the base database and on each ECO'd
+# one, and the own checks on the release 1.3 hand-off. The three command runs go side
+# by side, each at a third of the threads, with their output in a log each. The
+# record checks compare the figures with runs/signoff.csv.
 SIGNOFF_ECO = signoff run signoff/ladysmith_lin_eco.toml
-HALF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-both_signoff = status=0; \
-	$(SIGNOFF) -D work=$(WORK) --out build/signoff/$(1)ladysmith_lin -j $(HALF_CORES) $(2) \
+SIGNOFF_ECO2 = signoff run signoff/ladysmith_lin_eco2.toml
+THIRD_CORES = $(shell echo $$(( ($(NUM_CORES) + 2) / 3 )))
+all_signoff = status=0; \
+	$(SIGNOFF) -D work=$(WORK) --out build/signoff/$(1)ladysmith_lin -j $(THIRD_CORES) $(2) \
 		> build/signoff/$(1)ladysmith_lin.log 2>&1 & base=$$!; \
-	$(SIGNOFF_ECO) --out build/signoff/$(1)ladysmith_lin_eco -j $(HALF_CORES) $(2) \
+	$(SIGNOFF_ECO) --out build/signoff/$(1)ladysmith_lin_eco -j $(THIRD_CORES) $(2) \
 		> build/signoff/$(1)ladysmith_lin_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	tail -n 3 build/signoff/$(1)ladysmith_lin.log build/signoff/$(1)ladysmith_lin_eco.log
+	$(SIGNOFF_ECO2) --out build/signoff/$(1)ladysmith_lin_eco2 -j $(THIRD_CORES) $(2) \
+		> build/signoff/$(1)ladysmith_lin_eco2.log 2>&1 & eco2=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$eco2 || status=1; \
+	tail -n 3 build/signoff/$(1)ladysmith_lin.log build/signoff/$(1)ladysmith_lin_eco.log \
+		build/signoff/$(1)ladysmith_lin_eco2.log
 
 .PHONY: record release
 signoff: views
 	@mkdir -p build/signoff
-	$(call both_signoff,,); \
+	$(call all_signoff,,); \
 		$(MAKE) --no-print-directory checks checks-fault || status=1; exit $$status
 
 # After a change that moves the figures, a run of its own writes them to
 # runs/signoff.csv, which is then committed. The command refuses --record together
 # with --release, which compares the figures with the record.
-# The two runs write one file, so they go one after the other.
+# The runs write one file, so they go one after the other.
 record: views
 	$(SIGNOFF) -D work=$(WORK) --out build/signoff/record -j $(NUM_CORES) --record
 	$(SIGNOFF_ECO) --out build/signoff/record_eco -j $(NUM_CORES) --record
+	$(SIGNOFF_ECO2) --out build/signoff/record_eco2 -j $(NUM_CORES) --record
 
-# the release bars on both databases, after the full sign-off and own checks
+# the release bars on the three databases, after the full sign-off and own checks
 release: signoff
-	$(call both_signoff,release_,--release); exit $$status
+	$(call all_signoff,release_,--release); exit $$status

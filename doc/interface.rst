@@ -397,7 +397,17 @@ Requests that meet
      - the calibration ends without a kernel write; BUSY clears and ABORTED is
        set
    * - APB reset during a calibration
-     - the calibration ends without a kernel write; the APB registers reset
+     - the calibration ends without a kernel write, unless the write's edge comes
+       before the abort reaches the sequencer (up to four ``clk`` edges after the
+       hold rises, see the specification, Resets during a calibration); such a
+       write holds the calibration's own result at its own target with its own
+       tag (release 1.3; release 1.2 and earlier wrote it to entry 0 with tag
+       0). The APB registers reset, and DONE is not reported either way
+   * - power-up
+     - both resets asserted, each for at least its minimum; with ``presetn`` at
+       its minimum and ``clk`` at 100 ns the first transfer ends once the core
+       reset has been seen (release 1.3; in release 1.2 it could wait without
+       end in a four-state simulation)
    * - first APB access after ``presetn`` rises
      - waits with PREADY low until the core side has been through the reset,
        then is served normally: five wait states for a register read at the

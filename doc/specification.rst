@@ -492,8 +492,12 @@ Clocks and resets
 ``clk`` (833 ps) and ``pclk`` (10 ns) are asynchronous. The configuration
 (phasor table, ``CAL_TARGET``, ``CAL_TAG``) lives in the APB domain. The core
 reads it only while the calibration handshake is open, and the APB side refuses
-every configuration write in that time with PSLVERR, so the core always reads
-stable values.
+every configuration write in that time with PSLVERR, so the core reads stable
+values, with one exception: an APB reset clears the configuration at once, while
+its abort reaches the core a few ``clk`` cycles later (see `Resets during a
+calibration`_). From release 1.3 the calibration engine therefore takes
+``CAL_TARGET`` and ``CAL_TAG`` into registers of its own (``kernel_write_entry``,
+``kernel_write_tag``) when the calibration starts, and the kernel write uses those.
 
 Handshakes
 ~~~~~~~~~~
@@ -524,7 +528,8 @@ Every flop resets synchronously, because the ASAP7 scan flop has no asynchronous
 reset. ``rst_n`` is synchronized into ``clk`` and ``presetn`` into ``pclk`` by two
 flops on assertion and release, and each synchronized reset is distributed as a
 timed signal, registered once more in each unit. Both clocks must run during
-reset. ``presetn`` must be held low for at least four ``pclk`` cycles. ``rst_n``
+reset, and at power-up both resets are asserted, each for at least its minimum
+below, in any order and overlap. ``presetn`` must be held low for at least four ``pclk`` cycles. ``rst_n``
 must be held low for at least four ``pclk`` cycles and at least two ``clk``
 cycles, whichever is longer, so that the core samples it and the APB side sees
 every core reset in ``STATUS.CORE_RESET``.
@@ -533,7 +538,15 @@ The synchronized APB reset sets a hold register in the APB domain
 (``apb_reset_hold``), which is synchronized into ``clk``, where it resets the core
 side of both handshakes and aborts a calibration. The core side's registered copy
 of it is synchronized back into ``pclk`` (``apb_reset_taken``), and the hold falls
-only once that answer is high and the APB reset has ended. While the hold or its
+only once that answer is high and the APB reset has ended. From release 1.3 the
+hold also falls, once the APB reset has ended, while ``STATUS.CORE_RESET`` is seen
+high on the APB side: the core side is then in reset itself, with both responders
+held and the engine stopped, so nothing of it is left for the APB reset to end.
+At power-up the answer synchronizer holds no known value until ``clk`` has carried
+a known hold through it; with ``clk`` at 100 ns a minimum ``presetn`` pulse falls
+between two ``clk`` edges, and in release 1.2 the hold then stayed unknown in a
+four-state simulation and the first transfer never ended. The core reset at
+power-up now gives the hold a known value. While the hold or its
 answer is high, the APB side takes up no transfer (PREADY stays low), so it raises
 no request and writes no window data while the core side may still be working on
 a command that the reset cut. The APB reset therefore reaches the core side of
@@ -564,6 +577,64 @@ makes the change above as a functional ECO (see `Functional ECO`_).
      - correction continues on the active taps; a calibration ends without a
        kernel write; a request not yet executed is dropped
      - registers reset; no transfer is accepted (PREADY stays low)
+
+Resets during a calibration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset ends a running calibration in every phase: capture, each pass, the
+solve and the kernel write. Whether the kernel entry is written depends only on
+whether the reset reaches the sequencer before the edge that would write it. A
+core reset reaches it three ``clk`` edges after ``rst_n`` falls (two synchronizer
+stages and the sequencer's reset register). An APB reset sets the hold at the
+fourth ``pclk`` edge after ``presetn`` falls (two synchronizer stages, the
+registered reset and the hold), at the same edge at which ``CAL_TARGET``,
+``CAL_TAG`` and the phasor table reset; the hold then passes two synchronizer
+stages and the core side's register, and the sequencer takes the abort at the
+fourth ``clk`` edge after the hold rises (the fifth when the first stage misses
+it). A kernel write whose edge comes no later than that is made; a later one is
+not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kernel entry at ``CAL_TARGET``
+     - Other entries
+     - APB side afterwards
+   * - ``rst_n``, reaching the sequencer before the write
+     - keeps its old content
+     - unchanged
+     - BUSY clears and ABORTED is set; registers keep their values
+   * - ``rst_n``, reaching the sequencer after the write
+     - holds the calibration's result
+     - unchanged
+     - BUSY clears; DONE or ABORTED is set (the result crosses only if the
+       acknowledge does before the reset)
+   * - ``presetn``, reaching the sequencer before the write
+     - keeps its old content
+     - unchanged
+     - registers reset: STATUS reads zero, CAL_TARGET, CAL_TAG and the phasor
+       table read zero
+   * - ``presetn``, reaching the sequencer after the write
+     - holds the calibration's own result with its own target and tag, as set
+       when the calibration was armed (release 1.3)
+     - unchanged (release 1.3)
+     - registers reset, as above; DONE is not reported
+   * - both
+     - as for the one that reaches the sequencer first
+     - unchanged (release 1.3)
+     - as for each reset
+
+Release 1.2 and earlier read ``CAL_TARGET`` and ``CAL_TAG`` in the write itself,
+so a write that fell after the APB reset had cleared them and before its abort
+arrived (up to four ``clk`` edges) went to entry 0 with tag 0 and left the
+calibration's own entry unchanged. The solver reads the phasor table while it
+scans the entries of each term, far more than four ``clk`` cycles ahead of the
+write, so a table cleared in that time does not change the written result; the
+bench's ``calibration_reset`` run checks the result bit for bit at each offset.
+A calibration that starts while an APB reset is on its way (the request crossed
+before the reset) may take zero as its target and tag, and the abort ends it in
+its capture, thousands of cycles before any write.
 
 Gated units reset too, because each clock gate is open while its domain's reset
 is asserted and for one cycle after it, while the unit's registered copy of the

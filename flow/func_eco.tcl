@@ -1,6 +1,14 @@
 utl::set_metrics_stage "func_eco_edit__{}"
 source [file dirname [info script]]/eco_timing.tcl
-source $::env(FUNC_ECO_CONES)
+# Without cones the session only repairs the new paths in its own mode, on a database
+# that an earlier session of this script has edited in the other mode.
+if {$::env(FUNC_ECO_CONES) ne ""} {
+  source $::env(FUNC_ECO_CONES)
+} else {
+  set ::eco_registers {}
+  set ::eco_gates {}
+  set ::eco_leaves {}
+}
 
 set database [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,8 +18,14 @@ proc fail {message} {
   exit 1
 }
 
+# The database keeps the brackets of a bit index escaped in its names, as the netlist
+# that it was read from spells them.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
   if {$inst eq "NULL"} {
     fail "no instance $name in the database"
   }
@@ -54,14 +68,14 @@ report_slack before
 set created {}
 foreach entry $::eco_registers {
   lassign $entry name master clock input
-  if {[$block findInst $name] ne "NULL"} {
+  if {[$block findInst [db_name $name]] ne "NULL"} {
     continue
   }
   if {![regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_.*)$} $master -> drive flavor]} {
     fail "register $name is a $master"
   }
-  set inst [odb::dbInst_create $block [$database findMaster SDFH${drive}${flavor}] $name]
-  set output [new_net eco_[regsub {\$.*$} $name {}]_n]
+  set inst [odb::dbInst_create $block [$database findMaster SDFH${drive}${flavor}] [db_name $name]]
+  set output [new_net [db_name eco_[regsub {\$.*$} $name {}]_n]]
   [$inst findITerm QN] connect $output
   dict set created $name $inst
 }
@@ -90,12 +104,32 @@ foreach entry $::eco_leaves {
     dict set leaf_nets $leaf $output
     continue
   }
+  # an inverter that an earlier ECO put beside the register serves again, also behind
+  # a buffer that repair put in front of it
   set signal [regsub {\$.*$} $name {}]
-  set inverter [odb::dbInst_create $block [$database findMaster INVx1_ASAP7_75t_L] eco_inv_$signal]
+  set inverter [$block findInst [db_name eco_inv_$signal]]
+  if {$inverter ne "NULL"} {
+    set source [pin_net $inverter A]
+    while {$source ne $output} {
+      set driver ""
+      foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        fail "[$inverter getName] is not driven by [$register getName]"
+      }
+      set source [pin_net $driver A]
+    }
+    dict set leaf_nets $leaf [pin_net $inverter Y]
+    continue
+  }
+  set inverter [odb::dbInst_create $block [$database findMaster INVx1_ASAP7_75t_L] [db_name eco_inv_$signal]]
   [$inverter findITerm A] connect $output
-  set net_name $signal
+  set net_name [db_name $signal]
   if {[$block findNet $net_name] ne "NULL"} {
-    set net_name eco_$signal
+    set net_name [db_name eco_$signal]
   }
   set positive [new_net $net_name]
   [$inverter findITerm Y] connect $positive
@@ -208,12 +242,12 @@ proc register_entry {inst} {
   return $entry
 }
 set synth_registers {}
-foreach name $::eco_synth_registers {
+foreach name [expr {[info exists ::eco_synth_registers] ? $::eco_synth_registers : {}}] {
   dict set synth_registers $name 1
 }
 # registers to take out
 set swept {}
-foreach inst [$block getInsts] {
+foreach inst [expr {[info exists ::eco_synth_registers] ? [$block getInsts] : {}}] {
   if {![string match {SDFH*} [[$inst getMaster] getName]] || [dict exists $created [$inst getName]]} {
     continue
   }
@@ -269,25 +303,190 @@ puts "func eco: [llength $swept] registers that the new netlist lacks taken out"
 # The APB side takes up no transfer until the core side has been through an apb
 # reset. Every load of the buffered select moves to a gate that passes it only while
 # neither the hold nor its answer from the core side is high.
-set hold_n [pin_net [find_inst {u_apb_control.apb_reset_hold$_DFF_P_}] QN]
-set taken_n [pin_net [find_inst {u_apb_control.u_apb_reset_taken_sync.sync_out$_DFF_P_}] QN]
-set select [[$block findBTerm apb_psel] getNet]
-set port_loads [$select getITerms]
-if {[llength $port_loads] == 1 && [string match {BUF*} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-  set select [pin_net [[lindex $port_loads 0] getInst] Y]
-}
-set select_taken [new_net eco_apb_psel_taken]
-foreach iterm [$select getITerms] {
-  if {![$iterm isOutputSignal]} {
-    $iterm disconnect
-    $iterm connect $select_taken
+# A database that holds the gate from an earlier ECO keeps it.
+if {[$block findInst eco_apb_psel_gate] eq "NULL"} {
+  set hold_n [pin_net [find_inst {u_apb_control.apb_reset_hold$_DFF_P_}] QN]
+  set taken_n [pin_net [find_inst {u_apb_control.u_apb_reset_taken_sync.sync_out$_DFF_P_}] QN]
+  set select [[$block findBTerm apb_psel] getNet]
+  set port_loads [$select getITerms]
+  if {[llength $port_loads] == 1 && [string match {BUF*} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set select [pin_net [[lindex $port_loads 0] getInst] Y]
   }
+  set select_taken [new_net eco_apb_psel_taken]
+  foreach iterm [$select getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $select_taken
+    }
+  }
+  set gate [odb::dbInst_create $block [$database findMaster AND3x1_ASAP7_75t_L] eco_apb_psel_gate]
+  [$gate findITerm A] connect $select
+  [$gate findITerm B] connect $hold_n
+  [$gate findITerm C] connect $taken_n
+  [$gate findITerm Y] connect $select_taken
 }
-set gate [odb::dbInst_create $block [$database findMaster AND3x1_ASAP7_75t_L] eco_apb_psel_gate]
-[$gate findITerm A] connect $select
-[$gate findITerm B] connect $hold_n
-[$gate findITerm C] connect $taken_n
-[$gate findITerm Y] connect $select_taken
+
+# loads moved to new registers
+# FUNC_ECO_MOVES pairs a register bus of the database with a new one of the same
+# width (old:new). A load of an old bit moves to the new bit when every path from it
+# ends at a clk register or a memory. Loads on the APB side and on the scan path stay,
+# and a buffer or inverter on the way is passed through, so that only the core side's
+# pins move.
+proc clock_of {inst} {
+  set clock_net [pin_net $inst CLK]
+  if {$clock_net eq "NULL"} {
+    fail "[$inst getName] has no clock"
+  }
+  return [expr {[string match *_pclk [$clock_net getName]] ? "pclk" : "clk"}]
+}
+
+proc load_domains {iterm depth} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    return clk
+  }
+  if {[string match {scan_lockup_*} [$inst getName]] || $pin in {SI SE}} {
+    return scan
+  }
+  if {[string match {SDFH*} [$master getName]] || [string match {DFF*} [$master getName]]} {
+    return [clock_of $inst]
+  }
+  if {$depth > 16} {
+    fail "the fan-out of [$inst getName] is deeper than 16 gates"
+  }
+  set domains {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$output getNet] getBTerms]] > 0} {
+      dict set domains port 1
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        foreach domain [load_domains $load [expr {$depth + 1}]] {
+          dict set domains $domain 1
+        }
+      }
+    }
+  }
+  return [dict keys $domains]
+}
+
+# the new bit's output net of one polarity, the true one from an inverter beside it
+proc moved_net {register inverted} {
+  set output [pin_net $register QN]
+  if {!$inverted} {
+    return $output
+  }
+  set name [db_name eco_inv_[regsub {\$.*$} [string map {\\ {}} [$register getName]] {}]]
+  set inverter [$::block findInst $name]
+  if {$inverter eq "NULL"} {
+    set inverter [odb::dbInst_create $::block [$::database findMaster INVx1_ASAP7_75t_L] $name]
+    [$inverter findITerm A] connect $output
+    [$inverter findITerm Y] connect [new_net [db_name eco_[regsub {\$.*$} [string map {\\ {}} [$register getName]] {}]]]
+  }
+  return [pin_net $inverter Y]
+}
+
+proc move_loads {net register inverted} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![dict exists $::base_insts [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+      incr moved [move_loads [pin_net $inst Y] $register [expr {$inverted ^ [string match INV* $master]}]]
+      continue
+    }
+    set domains [load_domains $iterm 0]
+    if {$domains eq "clk"} {
+      $iterm disconnect
+      $iterm connect [moved_net $register $inverted]
+      incr moved
+    } elseif {[llength [lsearch -all -inline -not -regexp $domains {^(pclk|scan)$}]] > 0} {
+      fail "[$inst getName] ([$iterm getNet] [$net getName]) leads to [join $domains {, }]"
+    }
+  }
+  return $moved
+}
+
+set moves 0
+foreach pair [expr {[info exists ::env(FUNC_ECO_MOVES)] ? $::env(FUNC_ECO_MOVES) : ""}] {
+  lassign [split $pair :] old_bus new_bus
+  set bits 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(.*)\[([0-9]+)\]\$} $name -> bus bit] || $bus ne $old_bus} {
+      continue
+    }
+    set new_register ""
+    dict for {created_name created_inst} $created {
+      if {[regexp {^(.*)\[([0-9]+)\]\$} $created_name -> created_bus created_bit]
+          && $created_bus eq $new_bus && $created_bit == $bit} {
+        set new_register $created_inst
+      }
+    }
+    if {$new_register eq ""} {
+      fail "no new register $new_bus\[$bit\] for [$inst getName]"
+    }
+    set count [move_loads [pin_net $inst QN] $new_register 0]
+    if {$count == 0} {
+      fail "no load of [$inst getName] leads only to clk"
+    }
+    incr moves $count
+    incr bits
+  }
+  if {$bits == 0} {
+    fail "no register of $old_bus in the database"
+  }
+  puts "func eco: $bits bits of $old_bus hand their clk loads to $new_bus"
+}
+puts "func eco: $moves loads moved to new registers"
+
+# cells left without loads
+# With FUNC_ECO_REMOVE_UNLOADED, a gate of the database whose outputs drive nothing
+# after the change is taken out, and so on back through its inputs. Sign-off's frozen
+# check names them among its exceptions.
+if {[info exists ::env(FUNC_ECO_REMOVE_UNLOADED)] && $::env(FUNC_ECO_REMOVE_UNLOADED)} {
+  set unloaded 0
+  for {set found 1} {$found} {} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match {scan_lockup_*} [$inst getName]]} {
+        continue
+      }
+      set outputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}
+      }] ""]
+      if {[llength $outputs] == 0} {
+        continue
+      }
+      set loaded 0
+      foreach output $outputs {
+        if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+          set loaded 1
+        }
+      }
+      if {$loaded} {
+        continue
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      foreach output $outputs {
+        odb::dbNet_destroy $output
+      }
+      incr unloaded
+      set found 1
+    }
+  }
+  puts "func eco: $unloaded cells without loads taken out"
+}
 
 # places
 # Each new cell goes to the middle of the old cells that it connects to, and where it
@@ -373,11 +572,11 @@ dict for {clock names} $chains {
   set x 0
   set y 0
   foreach name $names {
-    if {![dict exists $targets $name]} {
+    if {![dict exists $targets [db_name $name]]} {
       fail "no place for $name"
     }
-    set x [expr {$x + [lindex [dict get $targets $name] 0]}]
-    set y [expr {$y + [lindex [dict get $targets $name] 1]}]
+    set x [expr {$x + [lindex [dict get $targets [db_name $name]] 0]}]
+    set y [expr {$y + [lindex [dict get $targets [db_name $name]] 1]}]
   }
   set middle [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
   set nearest ""
@@ -577,7 +776,7 @@ set crossing_margin [expr {$hold_margin + $::env(FUNC_ECO_CROSSING_MARGIN)}]
 set hold_cell [lindex $::env(HOLD_BUF_CELL) 0]
 set crossing_buffers 0
 foreach entry $::eco_registers {
-  set pin [get_pins "[lindex $entry 0]/D"]
+  set pin [get_pins "[db_name [lindex $entry 0]]/D"]
   for {set count 0} {$count < 4} {incr count} {
     # path objects last only until the next search, so their values are kept
     set slack 1e9
@@ -601,6 +800,67 @@ foreach entry $::eco_registers {
       -buffer_name eco_crossing_hold_$crossing_buffers -net_name eco_crossing_hold_net_$crossing_buffers
     incr crossing_buffers
   }
+}
+
+# hold left under the margin
+# repair_timing leaves placement estimates on the nets of the moves that it tries and
+# takes back, so its last figures can read a hold miss as met (-10.7 ps at FF in func
+# mode read as 5.0 ps with no cell changed). With FUNC_ECO_HOLD_CHECK the extracted
+# values are read again, and every endpoint still under the hold margin gets a hold
+# buffer in front of its pin, placed at once, in passes until none is left (at most
+# four). The base met its margins, so every such endpoint lies on a new path.
+proc hold_endpoints {} {
+  set endpoints {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} {
+        fail "output [get_full_name $pin] under the hold margin at $corner"
+      }
+      dict set endpoints [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $endpoints]
+}
+
+if {[info exists ::env(FUNC_ECO_HOLD_CHECK)] && $::env(FUNC_ECO_HOLD_CHECK)} {
+  set leftover 0
+  for {set pass 1} {1} {incr pass} {
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    report_slack "checked $pass"
+    set endpoints [hold_endpoints]
+    if {[llength $endpoints] == 0} {
+      break
+    }
+    if {$pass > 4} {
+      fail "[llength $endpoints] endpoints under the hold margin after four passes: [lrange $endpoints 0 9]"
+    }
+    foreach name $endpoints {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      lassign [$iterm getAvgXY] found x y
+      set buffer_name eco_$::env(ECO_MODE)_hold_$leftover
+      insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer_name -net_name eco_$::env(ECO_MODE)_hold_net_$leftover
+      set buffer ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+      if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+        fail "no hold buffer in front of $name"
+      }
+      place_cell $buffer [list $x $y]
+      dict set before_repair [$buffer getName] [[$buffer getMaster] getName]
+      incr leftover
+    }
+  }
+  puts "func eco: $leftover hold buffers in front of endpoints under the margin"
 }
 
 set repaired {}

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Usage: func_eco_cones.py NETLIST OUTPUT.tcl REGISTER...
+"""Usage: func_eco_cones.py [--prefix PREFIX] NETLIST OUTPUT.tcl REGISTER...
 
 Gate and net names of a new synthesis run collide with the database's own, so gates
-keep their synthesized names behind eco_ and nets behind eco_net. Registers keep
-theirs, for equivalence.
+keep their synthesized names behind PREFIX_ and nets behind PREFIX_net (PREFIX is eco
+unless given; a second ECO on a database that holds the first one's cells takes
+another). Registers keep theirs, for equivalence.
 """
 
 import re
@@ -46,9 +47,13 @@ def is_register(master):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    prefix = "eco"
+    if arguments[:1] == ["--prefix"]:
+        prefix, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
         sys.exit(__doc__)
-    netlist, output, registers = sys.argv[1], sys.argv[2], sys.argv[3:]
+    netlist, output, registers = arguments[0], arguments[1], arguments[2:]
     ports, cells, driver = read_netlist(netlist)
 
     gates = {}
@@ -80,10 +85,10 @@ def main():
             gates[name] = (master, {})
             for pin, input_net in pins.items():
                 if pin in OUTPUT_PINS:
-                    gates[name][1][pin] = "eco_net" + input_net
+                    gates[name][1][pin] = prefix + "_net" + input_net
                 else:
                     gates[name][1][pin] = endpoint(input_net)
-        return ("gate", "eco_net" + net, "")
+        return ("gate", prefix + "_net" + net, "")
 
     def endpoint(net):
         kind, name, polarity = source(net)
@@ -93,16 +98,26 @@ def main():
         leaves[leaf] = (kind, name, polarity)
         return leaf
 
-    lines = []
-    for register in registers:
-        if register not in cells or not is_register(cells[register][0]):
+    # a register given without its cell suffix stands for every bit of that name
+    def expand(register):
+        if register in cells and is_register(cells[register][0]):
+            return [register]
+        found = sorted((name for name, (master, _) in cells.items() if is_register(master)
+                        and re.fullmatch(re.escape(register) + r"(\[\d+\])?", name.split("$")[0])),
+                       key=lambda name: [int(part) if part.isdigit() else part
+                                         for part in re.split(r"(\d+)", name)])
+        if not found:
             sys.exit(f"func_eco_cones: no register {register} in {netlist}")
+        return found
+
+    lines = []
+    for register in [bit for name in registers for bit in expand(name)]:
         master, pins = cells[register]
         clock = pins["CLK"]
         lines.append(f"lappend ::eco_registers [list {{{register}}} {master} {clock} {{{endpoint(pins['D'])}}}]")
     for name, (master, pins) in sorted(gates.items()):
         pin_list = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(pins.items()))
-        lines.append(f"lappend ::eco_gates [list {{eco_{name}}} {master} [list {pin_list}]]")
+        lines.append(f"lappend ::eco_gates [list {{{prefix}_{name}}} {master} [list {pin_list}]]")
     for leaf in sorted(leaves):
         kind, name, polarity = leaves[leaf]
         lines.append(f"lappend ::eco_leaves [list {{{leaf}}} {kind} {{{name}}} {polarity}]")

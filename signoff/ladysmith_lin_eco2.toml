@@ -1,0 +1,34 @@
+include = ["signoff/ladysmith_lin.limits.toml", "signoff/ladysmith_lin.common.toml"]
+design = "$work/design.json"
+
+[vars]
+work = "build/ladysmith_lin_eco2"
+
+# release 1.3: the second ECO'd database and the doubly patched RTL's netlist, as linked
+# by make func-eco2
+[files]
+synth = "$work/handoff/1_2_yosys.v"
+odb = "$work/handoff/6_final.odb"
+gds = "$work/handoff/6_final.gds"
+
+# clock-domain crossings of the reset levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_control.apb_reset_hold", "u_apb_control.core_reset_q", "u_apb_control.apb_reset_core"]
+reason = "each domain's timed reset, synchronized into the other domain as a level, and the core side's copy of the apb reset synchronized back as its answer"
+
+[frozen]
+start = "build/ladysmith_lin_eco/handoff/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["u_apb_control.phasor[12]*", "u_apb_control.phasor[13]*", "u_apb_control.phasor[14]*", "u_apb_control.phasor[15]*"]
+reason = "a functional ECO on the release 1.2 database: new cells go into free sites and no cell of it moves; the registers of the unused phasor entries 12 to 15 that release 1.2 kept are taken out"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the failing case: release 1.2's RTL back in the patched copy
+[[fault]]
+name = "release_1_2_rtl"
+build = "cp build/ladysmith_lin_eco/src/rtl/apb_control.sv build/ladysmith_lin_eco/src/rtl/calibration_engine.sv build/ladysmith_lin_eco2/src/rtl/"
+fails = "bench"
