@@ -14,11 +14,11 @@ OPENROAD = openroad -no_init -exit -threads 4
 # pass, a crash or a run without that verdict line fails it.
 EXPECT_FAIL = scripts/expect_fail.sh
 
-.PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-fault \
+.PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-route-confirm \
 	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault check-abutment check-abutment-fault check-abutment-m8-fault
 
-checks: check-scan check-four-state check-vt check-clock check-views check-pair check-sdc check-abutment
+checks: check-scan check-four-state check-vt check-clock check-views check-pair check-sdc check-abutment check-route-confirm
 checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault check-views-fault check-pair-fault \
 	check-sdc-fault check-abutment-fault check-abutment-m8-fault
 
@@ -54,21 +54,32 @@ check-scan-fault:
 		python3 scripts/scan_shift.py $(CHECKS_DIR)/scan_fault/netlist.v --work $(CHECKS_DIR)/scan_fault
 
 # four-state reset
+# Both resets at their minimum, at the nominal clocks and with clk near pclk (11 ns).
+# With clk at 100 ns a minimum presetn pulse that no clk edge samples leaves the hold
+# of the apb reset unknown (review finding E3, open), so that run fails and stays out
+# of the check as a listed miss (check-four-state-slow).
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
-FOUR_STATE_FILES = $(FUNC_ECO_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv tests/four_state/four_state_tb.sv
+FOUR_STATE_FILES = $(FUNC_ECO2_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv tests/four_state/four_state_tb.sv
+FOUR_STATE_RUNS = nominal:+presetn_ns=40 near:+clk_period_ns=11/+presetn_ns=40/+rst_n_ns=40
+four_state_run = @status=0; for run in $(1); do name=$$(echo $$run | cut -d: -f1); \
+	timeout 120 vvp -n $(FOUR_STATE_DIR)/four_state.vvp $$(echo $$run | cut -d: -f2- | tr / ' ') > $(FOUR_STATE_DIR)/$$name.log; \
+	code=$$?; echo "$$name: $$(grep '^four state:' $(FOUR_STATE_DIR)/$$name.log)"; \
+	test $$code -eq 0 && grep -q '^four state: PASS' $(FOUR_STATE_DIR)/$$name.log || status=1; done; exit $$status
 
-$(FOUR_STATE_DIR)/four_state.vvp: $(FUNC_ECO_SRC)/.patched $(FOUR_STATE_FILES)
+$(FOUR_STATE_DIR)/four_state.vvp: $(FUNC_ECO2_SRC)/.patched $(FOUR_STATE_FILES)
 	@mkdir -p $(@D)
 	iverilog -g2012 -s four_state_tb -o $@ $(FOUR_STATE_FILES) 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
 
 check-four-state: $(FOUR_STATE_DIR)/four_state.vvp
-	timeout 60 vvp -n $< > $(FOUR_STATE_DIR)/run.log; status=$$?; cat $(FOUR_STATE_DIR)/run.log; \
-		test $$status -eq 0 && grep -q '^four state: PASS' $(FOUR_STATE_DIR)/run.log
+	$(call four_state_run,$(FOUR_STATE_RUNS))
+
+check-four-state-slow: $(FOUR_STATE_DIR)/four_state.vvp
+	$(call four_state_run,slow:+clk_period_ns=100/+presetn_ns=40/+rst_n_ns=200)
 
 # Without either reset the registers stay unknown, so the check must fail.
 check-four-state-fault: $(FOUR_STATE_DIR)/four_state.vvp
 	@$(EXPECT_FAIL) $(FOUR_STATE_DIR)/fault.log '^four state: FAIL' "four-state check, no reset" -- \
-		timeout 60 vvp -n $< +no_reset
+		timeout 120 vvp -n $< +no_reset
 
 # threshold mix
 check-vt:
@@ -206,3 +217,10 @@ check-abutment-m8-fault:
 port-table:
 	python3 scripts/port_table.py $(ABUTMENT_LEF) doc/ports.rst --run "$(PORT_TABLE_RUN)"
 
+# confirmation of router check markers
+# On release 1.2's database a window of the router check finds same-net markers at a
+# tile edge that a window centred on them does not find again, while a short laid
+# into a copy is found by both (flow/route_check.py).
+check-route-confirm:
+	CHECK_WORK=$(CHECKS_DIR)/route_confirm CHECK_DB=$(FUNC_ECO_HANDOFF)/6_final.odb \
+		openroad -python -exit -threads 4 scripts/route_confirm.py

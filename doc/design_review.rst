@@ -182,9 +182,11 @@ time.
        CAL_TAG reset at once while the abort reaches the engine later. The
        fault is as old as release 1.0 and is not made by the change.
      - high
-     - Not fixed in release 1.2. The proposed fix copies CAL_TARGET and CAL_TAG
-       into the core side at the calibration's start (23 flops).
-     - open; no bench case
+     - Fixed in release 1.3: the engine copies CAL_TARGET and CAL_TAG into
+       registers of its own at the calibration's start (23 flops), and the
+       kernel write uses the copies.
+     - ``kernel_write_reset`` (an APB reset swept across the kernel write at
+       ``clk`` 833 ps and 100 ns)
    * - E3
      - At power-up with ``clk`` at 100 ns, a minimum ``presetn`` pulse that no
        ``clk`` edge samples leaves ``apb_reset_hold`` unknown in a four-state
@@ -192,8 +194,11 @@ time.
        core access waits without end there. In silicon the flops settle to 0 or
        1 and the core side is reset by ``rst_n`` at power-up too.
      - medium
-     - Not changed. The four-state check runs at the nominal clocks.
-     - ``make check-four-state`` at 833 ps only
+     - Not fixed in release 1.3. Two fixes were proposed and each failed review
+       (R1 to R4 below), so the hold logic stays as in release 1.2.
+     - open; ``make check-four-state-slow`` (``clk`` 100 ns) fails on release
+       1.2 and on release 1.3 and is listed as a miss; ``make check-four-state``
+       runs at ``clk`` 833 ps and 11 ns
    * - E4
      - The first access after ``presetn`` rises waits longer than the interface
        stated, since the APB side now waits for the core side to take the reset
@@ -212,3 +217,71 @@ time.
      - ``rst_n`` is held for four ``pclk`` and two ``clk`` cycles, and the
        interface states the CORE_RESET delay in both clocks.
      - ``reset_ratio`` (``rst_n`` at its minimum)
+
+Review of the release 1.3 change
+--------------------------------
+
+The change of release 1.3 (specification, Resets during a calibration) was
+reviewed before its RTL was final by a reviewer who had not written it, with the
+clocks, resets and calibration sections, the interface's reset outcomes and the
+proposed change. The reviewer worked an APB reset, ``rst_n`` and both in each
+phase of a calibration, a KERNEL_SELECT or CAL_TARGET write in the first cycle
+after the reset, back-to-back resets, one reset as the other ends, clock ratios
+from 1/10 to 12, ``scan_mode`` and power-up in both orders, in Verilator and Icarus
+simulations of the whole block with directed benches of its own. The copies of
+CAL_TARGET and CAL_TAG (E2) and the twelve-entry phasor table showed no fault:
+at every offset of an APB reset across the kernel write, at ``clk`` 833 ps, 10 ns
+and 100 ns, the entry was either unchanged or the model's result with its own
+tag, and entry 0 was never written. All the faults came from the proposed fix of
+E3, which ended the hold also while ``STATUS.CORE_RESET`` was seen high (R1 to
+R3). R4 was shown afterwards by the review's own sweep, run on a second
+proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A minimum ``presetn`` pulse just as a core reset ends (``clk`` 30 to 100
+       ns): the core reset, seen late on the APB side, ends the hold before the
+       core side has taken it, a KERNEL_SELECT or ARM in the next cycle starts,
+       and the core side's late copy of the reset then cuts it (PSLVERR, or an
+       accepted ARM reported ABORTED with no calibration run). Release 1.2
+       serves both.
+     - medium
+     - The term was taken out; the hold logic stays as in release 1.2.
+     - the review's sweep of a ``presetn`` pulse over the end of a core reset
+       (not part of the bench)
+   * - R2
+     - E3 stays open when ``rst_n`` comes first at power-up and the minimum
+       ``presetn`` pulse follows its release: the hold is unknown again.
+     - medium
+     - as R1; E3 stays open
+     - ``make check-four-state-slow``
+   * - R3
+     - The first access after ``presetn`` no longer waits while CORE_RESET
+       still reads 1, against the interface's statement of the wait.
+     - low
+     - as R1
+     - the review's sweep
+   * - R4
+     - The second proposal held both stages of the answer path high through a
+       core reset, so that its value is known after the power-up core reset.
+       The core side's answer then stays high for some ``clk`` cycles after a
+       core reset ends, and a minimum ``presetn`` pulse in that time (166 to 224
+       ns after ``rst_n`` rises at ``clk`` 50 ns, 30 of 101 offsets; 2 of 401 at
+       100 ns) ends its hold on that stale answer, while the core side takes
+       the hold up a cycle later and cuts the next transfer (PSLVERR). By
+       reasoning, not simulated, the same race stands in release 1.2 for two
+       APB resets in quick succession.
+     - medium
+     - Not taken into release 1.3. A fix needs an answer that names the reset
+       it answers, such as a phase bit toggled by each APB reset and echoed by
+       the core side.
+     - the review's sweep, run on the second proposal
+

@@ -405,9 +405,10 @@ Requests that meet
        0). The APB registers reset, and DONE is not reported either way
    * - power-up
      - both resets asserted, each for at least its minimum; with ``presetn`` at
-       its minimum and ``clk`` at 100 ns the first transfer ends once the core
-       reset has been seen (release 1.3; in release 1.2 it could wait without
-       end in a four-state simulation)
+       its minimum and ``clk`` at 100 ns, a pulse that no ``clk`` edge samples
+       can leave the reset hold unknown in a four-state simulation, and the first
+       transfer then waits without end there (review finding E3, open in release
+       1.3); in silicon the hold settles to a value and the reset completes
    * - first APB access after ``presetn`` rises
      - waits with PREADY low until the core side has been through the reset,
        then is served normally: five wait states for a register read at the

@@ -529,7 +529,7 @@ reset. ``rst_n`` is synchronized into ``clk`` and ``presetn`` into ``pclk`` by t
 flops on assertion and release, and each synchronized reset is distributed as a
 timed signal, registered once more in each unit. Both clocks must run during
 reset, and at power-up both resets are asserted, each for at least its minimum
-below, in any order and overlap. ``presetn`` must be held low for at least four ``pclk`` cycles. ``rst_n``
+below. ``presetn`` must be held low for at least four ``pclk`` cycles. ``rst_n``
 must be held low for at least four ``pclk`` cycles and at least two ``clk``
 cycles, whichever is longer, so that the core samples it and the APB side sees
 every core reset in ``STATUS.CORE_RESET``.
@@ -538,15 +538,7 @@ The synchronized APB reset sets a hold register in the APB domain
 (``apb_reset_hold``), which is synchronized into ``clk``, where it resets the core
 side of both handshakes and aborts a calibration. The core side's registered copy
 of it is synchronized back into ``pclk`` (``apb_reset_taken``), and the hold falls
-only once that answer is high and the APB reset has ended. From release 1.3 the
-hold also falls, once the APB reset has ended, while ``STATUS.CORE_RESET`` is seen
-high on the APB side: the core side is then in reset itself, with both responders
-held and the engine stopped, so nothing of it is left for the APB reset to end.
-At power-up the answer synchronizer holds no known value until ``clk`` has carried
-a known hold through it; with ``clk`` at 100 ns a minimum ``presetn`` pulse falls
-between two ``clk`` edges, and in release 1.2 the hold then stayed unknown in a
-four-state simulation and the first transfer never ended. The core reset at
-power-up now gives the hold a known value. While the hold or its
+only once that answer is high and the APB reset has ended. While the hold or its
 answer is high, the APB side takes up no transfer (PREADY stays low), so it raises
 no request and writes no window data while the core side may still be working on
 a command that the reset cut. The APB reset therefore reaches the core side of
@@ -631,7 +623,7 @@ arrived (up to four ``clk`` edges) went to entry 0 with tag 0 and left the
 calibration's own entry unchanged. The solver reads the phasor table while it
 scans the entries of each term, far more than four ``clk`` cycles ahead of the
 write, so a table cleared in that time does not change the written result; the
-bench's ``calibration_reset`` run checks the result bit for bit at each offset.
+bench's ``kernel_write_reset`` run checks the result bit for bit at each offset.
 A calibration that starts while an APB reset is on its way (the request crossed
 before the reset) may take zero as its target and tag, and the abort ends it in
 its capture, thousands of cycles before any write.
@@ -863,3 +855,73 @@ stage's count on each run is in its ``edit.txt``. On r07 it was 85 nets routed
 again (26 of them under new cells, against 23 before the tie cell) and 16 removed, 101
 in all, which sign-off counted as 99 rerouted nets. Sign-off counts a removed net
 as rerouted too.
+
+Release 1.3 is a second functional ECO, made on release 1.2's hand-off database
+with the same script (see `Resets during a calibration`_). The RTL and testbench
+change is ``eco/calibration_reset.patch``, which ``make`` applies after the first
+patch. The copy is synthesized with the flow's settings, gates and nets of that
+synthesis take an ``eco2_`` prefix, and ``flow/func_eco2.mk`` runs the steps of
+release 1.2 with three more that the change needs: the loads of ``CAL_TARGET``
+and ``CAL_TAG`` whose every path ends at a ``clk`` register or a memory move to
+the new core-side registers (through buffers and inverters, so that only the
+kernel memories' multiplexer pins move and the APB read multiplexer and the scan
+path stay), cells of the database that then drive nothing are taken out, and the
+hold of the new paths is checked again on the extracted values after
+``repair_timing``, whose last figures can read a miss as met. A second session of
+the script then checks the new paths in func mode. Release 1.2's stage runs the
+same script with none of these steps, and its edited database is the one of r07
+in every instance, pin and wire.
+
+The router check of release 1.2 found markers on one new net after the first
+routing round in every run (``net3893``, spacing and end of line on M3 within that
+net alone), and a second round of the same length cleared them. The check splits
+each of its windows into tiles, and a net that crosses a tile's edge beside a via
+stack is read there with part of its shapes: on release 1.2's hand-off database
+the window from 95 to 130 um finds five such markers on the held net ``_046767_``
+at 123.660, 47.885 um and one corner spacing marker between two held nets at
+123.678, 46.301 um, and a window from 121 to 126 um around them finds none. The
+first round of release 1.3 showed the same, 21 markers on seven new nets, all at
+or beside x of 103.752, 123.660 and 127.692 um. Release 1.3's routing therefore
+checks each marker on the new wiring again in a window centred on it
+(``flow/route_check.py``), and only a marker found again counts. ``make
+check-route-confirm`` shows both sides on release 1.2's database: the markers of
+``_046767_`` are not found again, and a short laid into a copy is found by both
+windows. Release 1.2's stage routes without the confirmation, as before.
+
+The phasor table is read entry by entry in release 1.3, so its synthesis builds
+exactly twelve entries. Release 1.2's database still holds 72 registers of the
+entries 12 to 15, which the ECO takes out as release 1.2 did with 16, their read
+multiplexer inputs joining the tie-low net of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells added in release 1.3
+     - Count
+   * - registers: ``kernel_write_entry`` (7) and ``kernel_write_tag`` (16)
+     - 23
+   * - next state of each, loaded on ``cal_start`` (two gates a bit)
+     - 46
+   * - ``cal_start`` for those registers, from ``start_pulse`` and the
+       responder's reset (one OR3)
+     - 1
+   * - inverters for the true sense of registers that give QN only (15 of
+       ``CAL_TAG``, one of ``CAL_TARGET``, ``core_reset_q``, six of
+       ``kernel_write_entry`` and one of ``kernel_write_tag``)
+     - 24
+   * - hold buffers on the new paths into the kernel memories' 23 write pins
+       (address and tag), which are timed in ``clk`` now and missed hold by up
+       to 10.7 ps at FF on the extracted values: two from ``repair_timing``
+       and 43 from the check on the extracted values, in four passes
+     - 45
+   * - total (goal ``cells_added``)
+     - 139
+
+Removed are the 72 registers and the eleven hold buffers that stood between
+``CAL_TARGET`` or ``CAL_TAG`` and the multiplexer pins that moved (83 cells).
+``signoff/ladysmith_lin_eco2.toml`` names them among the ``[frozen]`` exceptions
+against release 1.2's database. The nets whose wires change are the 515 that the
+stage counts as changed (the new cells' nets, the nets whose pins change with the
+moves, the removals and the scan joins, and 181 routed nets whose M1 or M2
+shapes lie on new cells' sites), and 83 nets are removed with the cells. The goal
+``nets_rerouted`` is 598, the stage's count of both.

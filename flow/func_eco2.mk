@@ -19,7 +19,7 @@ FUNC_ECO2_ORFS = $(ORFS) WORK_HOME=$(abspath $(FUNC_ECO2))
 
 # design description of the doubly patched copy, for release 1.3's sign-off
 FUNC_ECO2_DESIGN = $(FUNC_ECO2)/design.json
-FUNC_ECO2_RUNS = +test=reset_ratio +test=calibration_reset
+FUNC_ECO2_RUNS = +test=reset_ratio
 
 .PHONY: func-eco2-src func-eco2-synth func-eco2 clean-func-eco2
 func-eco2-src: $(FUNC_ECO2_SRC)/.patched
@@ -53,17 +53,18 @@ $(FUNC_ECO2_SYNTH): $(FUNC_ECO2_STAMPS)/synth.hash
 
 # netlist change, placement, scan and timing of the new paths, with release 1.2's
 # edit script
-# The hold of the apb reset takes a new next state, and the core side's copies of
-# CAL_TARGET and CAL_TAG are new registers, which take over every load of the APB
-# registers that leads to the kernel memories. Every register of the unused phasor
-# entries still in the database (72 in release 1.2) is taken out, and the gates that
-# then drive nothing with them.
-FUNC_ECO2_REGISTERS = u_apb_control.apb_reset_hold$$_DFF_P_ u_calibration.kernel_write_entry u_calibration.kernel_write_tag
+# The core side's copies of CAL_TARGET and CAL_TAG are new registers, which take over
+# every load of the APB registers that leads to the kernel memories. Every register of
+# the unused phasor entries still in the database (72 in release 1.2) is taken out,
+# and the cells that then drive nothing with them.
+FUNC_ECO2_REGISTERS = u_calibration.kernel_write_entry u_calibration.kernel_write_tag
 FUNC_ECO2_MOVES = u_apb_control.cal_target:u_calibration.kernel_write_entry u_apb_control.cal_tag:u_calibration.kernel_write_tag
 FUNC_ECO2_SWEEP_LIMIT = 72
 
+FUNC_ECO2_SETTINGS = FUNC_ECO_REMOVE_UNLOADED=1 FUNC_ECO_HOLD_CHECK=1
+
 $(FUNC_ECO2_STAMPS)/edit.hash: FORCE
-	$(call stamp,$(FUNC_ECO_EDIT_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FUNC_ECO_CROSSING_MARGIN) $(FUNC_ECO2_SWEEP_LIMIT) $(FUNC_ECO2_REGISTERS) $(FUNC_ECO2_MOVES))
+	$(call stamp,$(FUNC_ECO_EDIT_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FUNC_ECO_CROSSING_MARGIN) $(FUNC_ECO2_SWEEP_LIMIT) $(FUNC_ECO2_REGISTERS) $(FUNC_ECO2_MOVES) $(FUNC_ECO2_SETTINGS))
 
 $(FUNC_ECO2_STAGE)/cones.tcl: $(FUNC_ECO2_SYNTH) $(FUNC_ECO2_STAMPS)/edit.hash
 	@mkdir -p $(@D)
@@ -77,7 +78,7 @@ $(FUNC_ECO2_STAGE)/edit.odb: $(FUNC_ECO2_STAGE)/cones.tcl $(FUNC_ECO2_STAGE)/wir
 	$(ECO_ENV) $(call eco_sdc,shift) ECO_INPUT_DB=$(abspath $(FUNC_ECO_HANDOFF)/6_final.odb) \
 		ECO_SPEF=$(abspath $(FUNC_ECO_HANDOFF)/6_final.spef) FUNC_ECO_CONES=$(abspath $<) FUNC_ECO_WIRES=$(abspath $(FUNC_ECO2_STAGE)/wires.tcl) \
 		FUNC_ECO_CROSSING_MARGIN=$(FUNC_ECO_CROSSING_MARGIN) FUNC_ECO_SWEEP_LIMIT=$(FUNC_ECO2_SWEEP_LIMIT) \
-		FUNC_ECO_MOVES="$(FUNC_ECO2_MOVES)" FUNC_ECO_REMOVE_UNLOADED=1 FUNC_ECO_HOLD_CHECK=1 \
+		FUNC_ECO_MOVES="$(FUNC_ECO2_MOVES)" $(FUNC_ECO2_SETTINGS) \
 		FUNC_ECO_OUTPUT_DB=$(abspath $@) FUNC_ECO_SUMMARY=$(abspath $(FUNC_ECO2_STAGE)/edit.txt) \
 		$(FUNC_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/func_eco.tcl RUN_LOG_NAME_STEM=func_eco_1_edit
 
@@ -86,7 +87,7 @@ $(FUNC_ECO2_STAGE)/edit.odb: $(FUNC_ECO2_STAGE)/cones.tcl $(FUNC_ECO2_STAGE)/wir
 $(FUNC_ECO2_STAGE)/repaired.odb: $(FUNC_ECO2_STAGE)/edit.odb
 	$(ECO_ENV) $(call eco_sdc,func) ECO_INPUT_DB=$(abspath $<) \
 		ECO_SPEF=$(abspath $(FUNC_ECO_HANDOFF)/6_final.spef) FUNC_ECO_CONES= FUNC_ECO_WIRES=$(abspath $(FUNC_ECO2_STAGE)/wires.tcl) \
-		FUNC_ECO_CROSSING_MARGIN=$(FUNC_ECO_CROSSING_MARGIN) FUNC_ECO_SWEEP_LIMIT=0 FUNC_ECO_HOLD_CHECK=1 \
+		FUNC_ECO_CROSSING_MARGIN=$(FUNC_ECO_CROSSING_MARGIN) FUNC_ECO_SWEEP_LIMIT=0 $(FUNC_ECO2_SETTINGS) \
 		FUNC_ECO_OUTPUT_DB=$(abspath $@) FUNC_ECO_SUMMARY=$(abspath $(FUNC_ECO2_STAGE)/repair.txt) \
 		$(FUNC_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/func_eco.tcl RUN_LOG_NAME_STEM=func_eco_1_repair
 
@@ -94,15 +95,22 @@ $(FUNC_ECO2_STAGE)/repaired.odb: $(FUNC_ECO2_STAGE)/edit.odb
 $(FUNC_ECO2_STAMPS)/route.hash: FORCE
 	$(call stamp,flow/func_eco_route.py flow/route.mk)
 
+# Markers of the router check on the new wiring count only when a window centred on
+# them finds them again (flow/func_eco_route.py, confirmation of markers).
 $(FUNC_ECO2_STAGE)/routed.odb: $(FUNC_ECO2_STAGE)/repaired.odb $(FUNC_ECO2_STAMPS)/route.hash
 	ECO_INPUT_DB=$(abspath $<) ECO_OUTPUT_DB=$(abspath $@) ECO_REPORTS=$(abspath $(FUNC_ECO2_STAGE)) \
-		ECO_THREADS=$(NUM_CORES) \
+		ECO_THREADS=$(NUM_CORES) FUNC_ECO_CONFIRM_MARKERS=1 \
 		$(FUNC_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/func_eco_route.py RUN_LOG_NAME_STEM=func_eco_2_route
 
-$(FUNC_ECO2_RESULTS)/6_final.gds: $(FUNC_ECO2_STAGE)/routed.odb $(STAMPS)/final.hash
+# The flow's written constraints name a register of the mean clock arrival as the
+# port delays' reference, and the base's is one of the registers taken out, so the
+# constraints are written again on the routed database.
+$(FUNC_ECO2_RESULTS)/6_final.gds: $(FUNC_ECO2_STAGE)/routed.odb $(STAMPS)/final.hash flow/write_sdc.tcl
 	@mkdir -p $(FUNC_ECO2_RESULTS)
 	cp $< $(FUNC_ECO2_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(FUNC_ECO2_RESULTS)/6_1_fill.sdc
+	$(ECO_ENV) $(call eco_sdc,func) ECO_INPUT_DB=$(abspath $<) ECO_SPEF=$(abspath $(FUNC_ECO_HANDOFF)/6_final.spef) \
+		ECO_SDC_OUTPUT=$(abspath $(FUNC_ECO2_RESULTS)/6_1_fill.sdc) \
+		$(FUNC_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=func_eco_3_sdc
 	$(FUNC_ECO2_ORFS) do-6_report do-gds
 
 # timing of the ECO'd database on its own extraction, one session a mode

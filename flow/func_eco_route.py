@@ -8,6 +8,9 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from route_check import confirmed, run_check  # noqa: E402
+
 started = time.time()
 reports = os.environ["ECO_REPORTS"]
 threads = int(os.environ["ECO_THREADS"])
@@ -161,9 +164,6 @@ def check_windows(nets):
             for row, first, last in windows]
 
 
-MARKER = re.compile(r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)")
-
-
 # The router keeps its own copy of the design after detailed_route, with the held nets
 # on their fixed copies, so the check runs in a new session on the database as
 # written, with every held net on its own wire again.
@@ -171,29 +171,11 @@ def check_routing(nets, round):
     windows = check_windows(nets)
     stem = f"{reports}/func_eco_check_{round}"
     design.writeDb(f"{stem}.odb")
-    with open(f"{stem}.tcl", "w") as script:
-        script.write(f"read_db {stem}.odb\n")
-        for index, (x1, y1, x2, y2) in enumerate(windows):
-            script.write(f"drt::check_drc -box {{{x1} {y1} {x2} {y2}}} -output_file {stem}.{index}.rpt "
-                         f"-marker_name check_{index}\n")
-        script.write("puts \"check finished\"\n")
-    with open(f"{stem}.log", "w") as log:
-        result = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", str(threads), f"{stem}.tcl"],
-                                stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or "check finished" not in open(f"{stem}.log").read():
-        fail(f"router check stopped, see {stem}.log")
-    markers = set()
-    with open(f"{stem}.rpt", "w") as output:
-        for index in range(len(windows)):
-            text = open(f"{stem}.{index}.rpt").read()
-            output.write(text)
-            os.remove(f"{stem}.{index}.rpt")
-            for match in MARKER.finditer(text):
-                kind, sources, *corners, layer = match.groups()
-                sources = tuple(sorted(source.replace("\\", "") for source in sources.split()))
-                markers.add((kind, layer, sources, tuple(float(value) for value in corners)))
-    os.remove(f"{stem}.odb")
-    return windows, sorted(markers)
+    try:
+        markers = run_check(f"{stem}.odb", stem, windows, threads)
+    except RuntimeError as error:
+        fail(str(error))
+    return windows, sorted(markers), f"{stem}.odb"
 
 
 # routing settings
@@ -424,19 +406,34 @@ note("held wires put back, every one as it was")
 
 # router check on the new wiring
 new_nets = [net for net in block.getNets() if net.getId() in eco_nets or net.getId() in released]
-windows, markers = check_routing(new_nets, round)
+windows, markers, checked_db = check_routing(new_nets, round)
 new_cells = {iterm.getInst().getName() for net in new_nets for iterm in net.getITerms()}
-release = set()
-reroute = set()
-findings = []
-for kind, layer, sources, corners in markers:
+
+
+def on_new_wiring(sources):
     nets = [find_net(source[4:]) for source in sources if source.startswith("net:")]
     cells = [source[5:] for source in sources if source.startswith("inst:")]
     if None in nets:
         fail(f"check names an unknown net in {' '.join(sources)}")
     new = [net for net in nets if net.getId() in eco_nets or net.getId() in released]
-    if not new and not set(cells) & new_cells:
-        continue
+    return nets, new, bool(new or set(cells) & new_cells)
+
+
+candidates = [marker for marker in markers if on_new_wiring(marker[2])[2]]
+unconfirmed = []
+if candidates and os.environ.get("FUNC_ECO_CONFIRM_MARKERS") == "1":
+    try:
+        kept = confirmed(checked_db, f"{reports}/func_eco_confirm_{round}", candidates, die, threads)
+    except RuntimeError as error:
+        fail(str(error))
+    unconfirmed = [marker for marker in candidates if marker not in kept]
+    candidates = kept
+os.remove(checked_db)
+release = set()
+reroute = set()
+findings = []
+for kind, layer, sources, corners in candidates:
+    nets, new, _ = on_new_wiring(sources)
     old = [net for net in nets if net not in new and is_held(net)]
     findings.append(f"{kind}/{layer}: {' '.join(sources)} at {corners[0]:.3f} {corners[1]:.3f} um")
     if old:
@@ -448,6 +445,10 @@ for kind, layer, sources, corners in markers:
 note(f"router check on {len(windows)} windows, {len(markers)} markers, {len(findings)} on the new wiring")
 for finding in findings:
     note(f"  {finding}")
+if unconfirmed:
+    note(f"{len(unconfirmed)} markers on the new wiring not found again in windows centred on them:")
+    for kind, layer, sources, corners in unconfirmed:
+        note(f"  {kind}/{layer}: {' '.join(sources)} at {corners[0]:.3f} {corners[1]:.3f} um")
 
 # release
 # The router keeps its first view of the design for the rest of the session, and a

@@ -20,12 +20,25 @@ reason = "each domain's timed reset, synchronized into the other domain as a lev
 [frozen]
 start = "build/ladysmith_lin_eco/handoff/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["u_apb_control.phasor[12]*", "u_apb_control.phasor[13]*", "u_apb_control.phasor[14]*", "u_apb_control.phasor[15]*"]
-reason = "a functional ECO on the release 1.2 database: new cells go into free sites and no cell of it moves; the registers of the unused phasor entries 12 to 15 that release 1.2 kept are taken out"
+except = ["u_apb_control.phasor[12]*", "u_apb_control.phasor[13]*", "u_apb_control.phasor[14]*", "u_apb_control.phasor[15]*",
+          "hold12736", "hold12746", "hold12750", "hold12752", "hold12756", "hold12776",
+          "hold12783", "hold12893", "hold12896", "hold12903", "hold13113"]
+reason = "a functional ECO on the release 1.2 database: new cells go into free sites and no cell of it moves; the 72 registers of the unused phasor entries 12 to 15 that release 1.2 kept are taken out, with the cells left driving nothing: the eleven hold buffers between CAL_TARGET or CAL_TAG and the kernel memories' multiplexer, whose loads move to the new core-side registers"
 
+# ECO targets, derived in the specification (Functional ECO, release 1.3): 23
+# registers, 47 next-state gates, 24 inverters and 45 hold buffers; the nets are the
+# stage's 515 changed and 83 removed
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 139
+
+[[goal]]
+figure = "nets_rerouted"
+max = 598
 
 # the failing case: release 1.2's RTL back in the patched copy
 [[fault]]

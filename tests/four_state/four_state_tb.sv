@@ -3,7 +3,14 @@
 module four_state_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4C4E_0104;
-  localparam int PREADY_TIMEOUT = 64;
+  localparam real PCLK_NS = 10.0;
+  localparam int PRESETN_MINIMUM = 4;
+  localparam int RST_N_MINIMUM_CLK = 2;
+
+  real clk_period_ns = 0.833;
+  real presetn_low_ns = 100.0;
+  real rst_n_low_ns = 100.0;
+  int  pready_timeout = 64;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
@@ -44,16 +51,32 @@ module four_state_tb;
     .scan_out    (scan_out)
   );
 
-  always #0.4165 clk = !clk;
-  always #5 pclk = !pclk;
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = !clk;
+  end
+
+  always #(PCLK_NS / 2.0) pclk = !pclk;
+
+  // edges taken with each reset asserted, so the checks follow the synchronizers
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+
+  always @(posedge clk) begin
+    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  always @(posedge pclk) begin
+    apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
+  end
 
   // checks
   // Outputs are sampled on the falling edge of each clock, away from the edges that
   // change them. During the resets the stream outputs must be exactly zero and no
   // transfer may complete.
   bit checking = 0;
-  bit in_reset = 0;
   int samples = 0;
+  int reads = 0;
   int unknowns = 0;
   int reset_faults = 0;
   int read_faults = 0;
@@ -71,7 +94,8 @@ module four_state_tb;
         unknowns++;
       end
     end
-    if (in_reset && (north_data !== '0 || east_data !== '0 || apb_pready !== 1'b0)) begin
+    if ((core_reset_edges >= 6 && (north_data !== '0 || east_data !== '0))
+        || (apb_reset_edges >= 3 && apb_pready !== 1'b0)) begin
       if (reset_faults < 10) begin
         $display("%0t: in reset, north_data %h, east_data %h, apb_pready %b", $time,
                  north_data, east_data, apb_pready);
@@ -104,7 +128,8 @@ module four_state_tb;
     do begin
       @(posedge pclk);
       waited++;
-    end while (apb_pready !== 1'b1 && waited < PREADY_TIMEOUT);
+    end while (apb_pready !== 1'b1 && waited < pready_timeout);
+    reads++;
     if (apb_pready !== 1'b1 || apb_prdata !== expected || apb_pslverr !== expect_error) begin
       $display("%0t: read of %h gave %h, pslverr %b, pready %b after %0d cycles", $time,
                address, apb_prdata, apb_pslverr, apb_pready, waited);
@@ -116,25 +141,57 @@ module four_state_tb;
 
   initial begin
     bit no_reset;
+    real rst_n_minimum_ns;
     $timeformat(-9, 3, " ns", 0);
     no_reset = $test$plusargs("no_reset");
+    void'($value$plusargs("clk_period_ns=%f", clk_period_ns));
+    void'($value$plusargs("presetn_ns=%f", presetn_low_ns));
 
-    // Both resets are held for ten pclk cycles, more than the four that the spec asks,
-    // and checking starts once the synchronizers and unit registers have passed them on.
-    repeat (2) @(posedge pclk);
-    if (!no_reset) begin
-      rst_n <= 1'b0;
-      presetn <= 1'b0;
+    // power-up resets at or above their minimum lengths
+    rst_n_minimum_ns = RST_N_MINIMUM_CLK * clk_period_ns;
+    if (rst_n_minimum_ns < PRESETN_MINIMUM * PCLK_NS) begin
+      rst_n_minimum_ns = PRESETN_MINIMUM * PCLK_NS;
     end
-    repeat (6) @(posedge pclk);
-    @(posedge clk);
-    checking = 1;
-    in_reset = !no_reset;
-    repeat (4) @(posedge pclk);
+    if (!$value$plusargs("rst_n_ns=%f", rst_n_low_ns) && rst_n_low_ns < rst_n_minimum_ns) begin
+      rst_n_low_ns = rst_n_minimum_ns;
+    end
+    if (presetn_low_ns < PRESETN_MINIMUM * PCLK_NS || rst_n_low_ns < rst_n_minimum_ns) begin
+      $display("four state: FAIL, reset shorter than its minimum: presetn %0.1f ns of %0.1f ns, rst_n %0.1f ns of %0.1f ns",
+               presetn_low_ns, PRESETN_MINIMUM * PCLK_NS, rst_n_low_ns, rst_n_minimum_ns);
+      $fatal(1);
+    end
+
+    // The first transfer after the apb reset waits for it to cross to clk and back, up to 58
+    // wait states at clk 100 ns, so the limit grows with the clk period.
+    pready_timeout = 64 + $rtoi(8.0 * clk_period_ns / PCLK_NS);
+    $display("clk %0.3f ns, presetn low %0.1f ns, rst_n low %0.1f ns, transfer limit %0d pclk cycles",
+             clk_period_ns, presetn_low_ns, rst_n_low_ns, pready_timeout);
+
+    // Both resets fall together at a falling pclk edge and rise after their own lengths.
+    // The first read starts in the first pclk cycle after presetn rises, and checking starts
+    // once both resets have passed the synchronizers and unit registers.
+    repeat (2) @(posedge pclk);
     @(negedge pclk);
-    in_reset = 0;
-    rst_n <= 1'b1;
-    presetn <= 1'b1;
+    fork
+      if (!no_reset) begin
+        presetn = 1'b0;
+        #(presetn_low_ns);
+        presetn = 1'b1;
+        apb_read(12'h000, ID_VALUE, 0);
+      end
+      if (!no_reset) begin
+        rst_n = 1'b0;
+        #(rst_n_low_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        fork
+          repeat (6) @(posedge pclk);
+          repeat (6) @(posedge clk);
+        join
+        checking = 1;
+      end
+    join
 
     // quiet inputs, then a few reads once the core side is out of reset
     repeat (300) @(posedge clk);
@@ -149,7 +206,7 @@ module four_state_tb;
     repeat (100) @(posedge clk);
 
     if (unknowns == 0 && reset_faults == 0 && read_faults == 0) begin
-      $display("four state: PASS, %0d samples, 0 unknown, 8 reads", samples);
+      $display("four state: PASS, %0d samples, 0 unknown, %0d reads", samples, reads);
     end else begin
       $display("four state: FAIL, %0d samples, %0d unknown, %0d wrong in reset, %0d reads wrong",
                samples, unknowns, reset_faults, read_faults);

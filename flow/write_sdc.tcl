@@ -1,0 +1,2 @@
+source [file dirname [info script]]/eco_timing.tcl
+write_sdc $::env(ECO_SDC_OUTPUT)
