@@ -14,11 +14,11 @@ OPENROAD = openroad -no_init -exit -threads 4
 # pass, a crash or a run without that verdict line fails it.
 EXPECT_FAIL = scripts/expect_fail.sh
 
-.PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-route-confirm \
+.PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-reset-sweep check-route-confirm \
 	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault check-abutment check-abutment-fault check-abutment-m8-fault
 
-checks: check-scan check-four-state check-vt check-clock check-views check-pair check-sdc check-abutment check-route-confirm
+checks: check-scan check-four-state check-reset-sweep check-vt check-clock check-views check-pair check-sdc check-abutment check-route-confirm
 checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault check-views-fault check-pair-fault \
 	check-sdc-fault check-abutment-fault check-abutment-m8-fault
 
@@ -80,6 +80,26 @@ check-four-state-slow: $(FOUR_STATE_DIR)/four_state.vvp
 check-four-state-fault: $(FOUR_STATE_DIR)/four_state.vvp
 	@$(EXPECT_FAIL) $(FOUR_STATE_DIR)/fault.log '^four state: FAIL' "four-state check, no reset" -- \
 		timeout 120 vvp -n $< +no_reset
+
+# reset at the end of a core reset
+# A minimum presetn pulse swept in 2 ns steps over the end of a 300 ns core reset,
+# with a KERNEL_SELECT write (kind 0) or an ARM (kind 1) in the first cycle after it,
+# at clk 30, 50 and 100 ns. A transfer that ends with PSLVERR, taps not loaded or an
+# ARM that ends ABORTED is a failed case (review findings R1, R3 and R4).
+RESET_SWEEP_DIR = $(CHECKS_DIR)/reset_sweep
+RESET_SWEEP_RUNS = 30:0 30:1 50:0 50:1 100:0 100:1
+
+$(RESET_SWEEP_DIR)/hold_gap.vvp: $(FUNC_ECO2_SRC)/.patched $(FUNC_ECO2_RTL) tests/review/hold_gap_tb.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -s hold_gap_tb -o $@ $(FUNC_ECO2_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
+		tests/review/hold_gap_tb.sv 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
+
+check-reset-sweep: $(RESET_SWEEP_DIR)/hold_gap.vvp
+	@for run in $(RESET_SWEEP_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
+		timeout 600 vvp -n $< +clk_ns=$$clock +kind=$$kind > $(RESET_SWEEP_DIR)/run_$${clock}_$${kind}.log & done; wait
+	@status=0; for run in $(RESET_SWEEP_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
+		line=$$(grep 'cases failed' $(RESET_SWEEP_DIR)/run_$${clock}_$${kind}.log); echo "reset sweep: $${line:-no verdict, clk $$clock kind $$kind}"; \
+		echo "$$line" | grep -q ': 0 of [0-9]* cases failed' || status=1; done; exit $$status
 
 # threshold mix
 check-vt:

@@ -255,8 +255,9 @@ proposal.
        serves both.
      - medium
      - The term was taken out; the hold logic stays as in release 1.2.
-     - the review's sweep of a ``presetn`` pulse over the end of a core reset
-       (not part of the bench)
+     - ``make check-reset-sweep`` (a ``presetn`` pulse swept over the end of a
+       core reset at ``clk`` 30, 50 and 100 ns; 0 of 606 cases fail on release
+       1.3)
    * - R2
      - E3 stays open when ``rst_n`` comes first at power-up and the minimum
        ``presetn`` pulse follows its release: the hold is unknown again.
@@ -268,7 +269,7 @@ proposal.
        still reads 1, against the interface's statement of the wait.
      - low
      - as R1
-     - the review's sweep
+     - ``make check-reset-sweep``
    * - R4
      - The second proposal held both stages of the answer path high through a
        core reset, so that its value is known after the power-up core reset.
@@ -283,5 +284,6 @@ proposal.
      - Not taken into release 1.3. A fix needs an answer that names the reset
        it answers, such as a phase bit toggled by each APB reset and echoed by
        the core side.
-     - the review's sweep, run on the second proposal
+     - ``make check-reset-sweep``, which failed 30 of 101 cases at ``clk`` 50
+       ns on the second proposal
 

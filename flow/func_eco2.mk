@@ -93,13 +93,17 @@ $(FUNC_ECO2_STAGE)/repaired.odb: $(FUNC_ECO2_STAGE)/edit.odb
 
 # routing of the changed nets only, every other wire held
 $(FUNC_ECO2_STAMPS)/route.hash: FORCE
-	$(call stamp,flow/func_eco_route.py flow/route.mk)
+	$(call stamp,flow/func_eco_route.py flow/route_check.py flow/route.mk,$(FUNC_ECO2_ROUTE_RELEASE))
 
 # Markers of the router check on the new wiring count only when a window centred on
-# them finds them again (flow/func_eco_route.py, confirmation of markers).
+# them finds them again (flow/func_eco_route.py, confirmation of markers). With the
+# scan net into capture_index[1] held, detailed_route stops on DRT-1231 (no access
+# point for that pin's SI) in its second optimization pass, at 8 and 12 threads, so
+# that net is routed again with the changed nets.
+FUNC_ECO2_ROUTE_RELEASE = net6097
 $(FUNC_ECO2_STAGE)/routed.odb: $(FUNC_ECO2_STAGE)/repaired.odb $(FUNC_ECO2_STAMPS)/route.hash
 	ECO_INPUT_DB=$(abspath $<) ECO_OUTPUT_DB=$(abspath $@) ECO_REPORTS=$(abspath $(FUNC_ECO2_STAGE)) \
-		ECO_THREADS=$(NUM_CORES) FUNC_ECO_CONFIRM_MARKERS=1 \
+		ECO_THREADS=$(NUM_CORES) FUNC_ECO_CONFIRM_MARKERS=1 FUNC_ECO_ROUTE_RELEASE="$(FUNC_ECO2_ROUTE_RELEASE)" \
 		$(FUNC_ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/func_eco_route.py RUN_LOG_NAME_STEM=func_eco_2_route
 
 # The flow's written constraints name a register of the mean clock arrival as the

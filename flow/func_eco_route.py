@@ -83,7 +83,15 @@ def needs_route(net):
 # that the earlier rounds routed.
 eco_list = os.path.join(reports, "func_eco_nets.txt")
 released_list = os.path.join(reports, "func_eco_released.txt")
+# With FUNC_ECO_ROUTE_RELEASE the held nets named there lose their wires in the first
+# round and are routed with the changed nets.
 if round == 1:
+    for name in os.environ.get("FUNC_ECO_ROUTE_RELEASE", "").split():
+        net = find_net(name)
+        if net is None or not is_held(net):
+            fail(f"{name} is not a held net")
+        odb.dbWire_destroy(net.getWire())
+        net.clearGuides()
     eco_nets = {net.getId() for net in block.getNets() if needs_route(net)}
     if not eco_nets:
         fail("no net without wires")
