@@ -867,10 +867,21 @@ the new core-side registers (through buffers and inverters, so that only the
 kernel memories' multiplexer pins move and the APB read multiplexer and the scan
 path stay), cells of the database that then drive nothing are taken out, and the
 hold of the new paths is checked again on the extracted values after
-``repair_timing``, whose last figures can read a miss as met. A second session of
-the script then checks the new paths in func mode. Release 1.2's stage runs the
-same script with none of these steps, and its edited database is the one of r07
-in every instance, pin and wire.
+``repair_timing``, whose last figures can read a miss as met. A new net with more
+than 16 loads is cut into groups of at most 16 with a buffer each, because the
+cones pass synthesis's buffers and would leave one gate driving a whole tree. A
+second session of the script then checks the new paths in func mode.
+
+A new register takes the clock leaf of the scan flop that it joins in the chain,
+and that flop is sought among the registers whose clock traces back through the
+tree's buffers to the register's own clock in the synthesized netlist (``clk``
+here). The first development run of release 1.3 chose among every register whose
+leaf was not a ``pclk`` leaf, put the 23 new registers on a leaf of the gated
+``u_calibration.solver_clk``, and failed ``equiv``, ``rtl`` and the gate
+simulation (the kernel write took a stale target). Release 1.2's stage runs the
+same script with none of the release 1.3 steps, and its edited database,
+rebuilt with the final script, is the one of r07 in every instance, pin and
+wire.
 
 The router check of release 1.2 found markers on one new net after the first
 routing round in every run (``net3893``, spacing and end of line on M3 within that
@@ -909,19 +920,23 @@ multiplexer inputs joining the tie-low net of release 1.2.
        ``CAL_TAG``, one of ``CAL_TARGET``, ``core_reset_q``, six of
        ``kernel_write_entry`` and one of ``kernel_write_tag``)
      - 24
-   * - hold buffers on the new paths into the kernel memories' 23 write pins
-       (address and tag), which are timed in ``clk`` now and missed hold by up
-       to 10.7 ps at FF on the extracted values: two from ``repair_timing``
-       and 43 from the check on the extracted values, in four passes
-     - 45
+   * - buffers on the ``cal_start`` net, which the cones give without
+       synthesis's buffer tree (46 loads, cut into four groups of at most 16)
+     - 4
+   * - hold buffers in shift mode on the scan path through the new registers,
+       from the check on the extracted values (two passes at FF)
+     - 3
    * - total (goal ``cells_added``)
-     - 139
+     - 101
 
 Removed are the 72 registers and the eleven hold buffers that stood between
 ``CAL_TARGET`` or ``CAL_TAG`` and the multiplexer pins that moved (83 cells).
 ``signoff/ladysmith_lin_eco2.toml`` names them among the ``[frozen]`` exceptions
-against release 1.2's database. The nets whose wires change are the 515 that the
+against release 1.2's database. The nets whose wires change are the 457 that the
 stage counts as changed (the new cells' nets, the nets whose pins change with the
-moves, the removals and the scan joins, and 181 routed nets whose M1 or M2
-shapes lie on new cells' sites), and 83 nets are removed with the cells. The goal
-``nets_rerouted`` is 598, the stage's count of both.
+moves, the removals and the scan joins, and 172 routed nets whose M1 or M2
+shapes lie on new cells' sites), and 83 nets are removed with the cells. The
+routing stage routes one held net again as well, the scan net into
+``capture_index[1]`` (``net6097``), because with it held ``detailed_route`` stops
+on DRT-1231 (no access point for that flop's SI) in its second optimization pass,
+at 8 and at 12 threads. The goal ``nets_rerouted`` is 541, the sum.

@@ -545,16 +545,51 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# A register's clock is the net that synthesis gives it: a clock port or a clock
+# gate's output. The clock tree's buffers between that net and the register's leaf
+# are passed, so that a new register on clk never takes the leaf of a gated clock
+# (u_calibration.solver_clk and the others, whose leaves end in the same name).
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      fail "clock net [$net getName] is driven by the inverter [$driver getName]"
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return [$net getName]
+    }
+    set net [pin_net $driver A]
+    if {$net eq "NULL"} {
+      fail "clock buffer [$driver getName] has no input"
+    }
+  }
+  fail "clock net [$net getName] is more than 64 buffers from its root"
+}
+
 set flops_by_clock {}
+set roots {}
 foreach inst [$block getInsts] {
   if {[string match {SDFH*} [[$inst getMaster] getName]] && ![dict exists $created [$inst getName]]} {
     set clock_net [pin_net $inst CLK]
     if {$clock_net ne "NULL"} {
-      set root [expr {[string match *_pclk [$clock_net getName]] ? "pclk" : "clk"}]
-      dict lappend flops_by_clock $root $inst
+      set leaf [$clock_net getName]
+      if {![dict exists $roots $leaf]} {
+        dict set roots $leaf [clock_root $clock_net]
+      }
+      dict lappend flops_by_clock [dict get $roots $leaf] $inst
     }
   }
 }
+puts "func eco: clock roots [lsort [dict keys $flops_by_clock]]"
 
 # The new registers of one clock join the chain as one run, in the order of the
 # change list, ahead of the register of that clock nearest to their middle, and take
@@ -579,6 +614,9 @@ dict for {clock names} $chains {
     set y [expr {$y + [lindex [dict get $targets [db_name $name]] 1]}]
   }
   set middle [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
+  if {![dict exists $flops_by_clock $clock]} {
+    fail "no scan flop on the clock $clock of [lindex $names 0]"
+  }
   set nearest ""
   set best 1e18
   foreach flop [dict get $flops_by_clock $clock] {
@@ -750,6 +788,85 @@ foreach inst $new_insts {
 
 # supplies
 global_connect
+
+# fanout of the new nets
+# The cones pass synthesis's buffers, so a new net can drive every load that a
+# buffer tree drove in the synthesized netlist. With FUNC_ECO_MAX_FANOUT such a
+# net's loads are cut in two across the longer side of their box until each group
+# has at most that many, and each group gets a buffer at its middle, placed at once.
+proc load_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [load_groups [lrange $sorted $half end] $limit]]
+}
+
+set fanout_buffers 0
+if {[info exists ::env(FUNC_ECO_MAX_FANOUT)] && $::env(FUNC_ECO_MAX_FANOUT) ne ""} {
+  set limit $::env(FUNC_ECO_MAX_FANOUT)
+  set fanout_cell $::env(FUNC_ECO_FANOUT_BUFFER)
+  # insert_buffer needs parasitics; the timing below estimates them again
+  estimate_parasitics -placement
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set loads [lmap other [$net getITerms] {
+        expr {[$other isInputSignal] ? $other : [continue]}
+      }]
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      set groups [load_groups $loads $limit]
+      puts "func eco: [$net getName] drives [llength $loads] pins, cut into [llength $groups] groups"
+      foreach group $groups {
+        set x 0
+        set y 0
+        foreach load $group {
+          lassign [$load getAvgXY] found load_x load_y
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        set pins [lmap load $group {
+          get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }]
+        set buffer_name eco_fanout_$fanout_buffers
+        insert_buffer -buffer_cell $fanout_cell -load_pins $pins \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $buffer_name -net_name eco_fanout_net_$fanout_buffers
+        set buffer ""
+        foreach other [[[lindex $group 0] getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set buffer [$other getInst]
+          }
+        }
+        if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+          fail "no fanout buffer in front of [[[lindex $group 0] getInst] getName]"
+        }
+        place_cell $buffer [list $x $y]
+        incr fanout_buffers
+      }
+    }
+  }
+  puts "func eco: $fanout_buffers buffers on new nets over $limit loads"
+}
 
 # timing of the new paths
 # Only paths through new or rewired cells can miss, since the base met its margins.
