@@ -14,7 +14,7 @@ OPENROAD = openroad -no_init -exit -threads 4
 # pass, a crash or a run without that verdict line fails it.
 EXPECT_FAIL = scripts/expect_fail.sh
 
-.PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-reset-sweep check-route-confirm \
+.PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-reset-sweep check-reset-pair check-route-confirm \
 	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault check-abutment check-abutment-fault check-abutment-m8-fault
 
@@ -100,6 +100,28 @@ check-reset-sweep: $(RESET_SWEEP_DIR)/hold_gap.vvp
 	@status=0; for run in $(RESET_SWEEP_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
 		line=$$(grep 'cases failed' $(RESET_SWEEP_DIR)/run_$${clock}_$${kind}.log); echo "reset sweep: $${line:-no verdict, clk $$clock kind $$kind}"; \
 		echo "$$line" | grep -q ': 0 of [0-9]* cases failed' || status=1; done; exit $$status
+
+# two apb resets in quick succession
+# A minimum presetn pulse, and a second one 0 to 700 ns after it ends in 2 ns steps,
+# with a KERNEL_SELECT write (kind 0) or an ARM (kind 1) in the first cycle after the
+# second, at clk 30, 50 and 100 ns. The second reset can raise the hold while the
+# answer to the first is still high, end on that answer, and reach the core side
+# after the transfer was taken up. Release 1.3 fails it, so the check stays out of
+# checks as a listed miss.
+RESET_PAIR_DIR = $(CHECKS_DIR)/reset_pair
+RESET_PAIR_RUNS = 30:0 30:1 50:0 50:1 100:0 100:1
+
+$(RESET_PAIR_DIR)/reset_pair.vvp: $(FUNC_ECO2_SRC)/.patched $(FUNC_ECO2_RTL) tests/review/reset_pair_tb.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -s reset_pair_tb -o $@ $(FUNC_ECO2_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
+		tests/review/reset_pair_tb.sv 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
+
+check-reset-pair: $(RESET_PAIR_DIR)/reset_pair.vvp
+	@for run in $(RESET_PAIR_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
+		timeout 900 vvp -n $< +mode=1 +clk_ns=$$clock +kind=$$kind > $(RESET_PAIR_DIR)/run_$${clock}_$${kind}.log & done; wait
+	@status=0; for run in $(RESET_PAIR_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
+		line=$$(grep '^reset pair:' $(RESET_PAIR_DIR)/run_$${clock}_$${kind}.log); echo "$${line:-reset pair: no verdict, clk $$clock kind $$kind}"; \
+		echo "$$line" | grep -q ' 0 taken up with CORE_RESET clear' || status=1; done; exit $$status
 
 # threshold mix
 check-vt:

@@ -235,7 +235,8 @@ and 100 ns, the entry was either unchanged or the model's result with its own
 tag, and entry 0 was never written. All the faults came from the proposed fix of
 E3, which ended the hold also while ``STATUS.CORE_RESET`` was seen high (R1 to
 R3). R4 was shown afterwards by the review's own sweep, run on a second
-proposal.
+proposal. R5 stands in release 1.3 itself and was shown later by a directed
+bench of two APB resets (``tests/review/reset_pair_tb.sv``).
 
 .. list-table::
    :header-rows: 1
@@ -286,4 +287,19 @@ proposal.
        the core side.
      - ``make check-reset-sweep``, which failed 30 of 101 cases at ``clk`` 50
        ns on the second proposal
+   * - R5
+     - Two minimum ``presetn`` pulses in quick succession, the race that R4
+       stated by reasoning, shown on release 1.3 by a directed bench: the
+       second pulse raises the hold while the core side's answer to the first
+       is still high, the hold ends on that answer, and the core side takes
+       the short hold up after the next transfer has started. A KERNEL_SELECT
+       write then ends with PSLVERR, or an ARM is reported ABORTED with no
+       calibration run. With the second pulse 0 to 700 ns after the first in
+       2 ns steps, 10, 30 and 30 of 351 cases fail at ``clk`` 30, 50 and 100
+       ns, for either access. Release 1.2 has the same hold logic.
+     - medium
+     - Not fixed in release 1.3. A new hold must wait until the answer to the
+       last one has fallen (a four-phase handshake).
+     - ``make check-reset-pair``, which fails on release 1.3 and stays out of
+       ``make checks`` as a listed miss
 

@@ -393,6 +393,15 @@ Requests that meet
        do not change meanwhile, because no transfer is taken up until the core
        side has been through the reset (release 1.2; release 1.1 could miss a
        reset shorter than a ``clk`` cycle, see the specification)
+   * - two APB resets in quick succession
+     - a second ``presetn`` pulse that comes while the core side's answer to
+       the first is still high can end its hold on that answer, and the core
+       side then takes it up after the first transfer has started, which ends
+       with PSLVERR (or an ARM is reported ABORTED). Seen with the second pulse
+       92 to 110 ns after the first at ``clk`` 30 ns, 126 to 194 ns at 50 ns and
+       360 to 478 ns at 100 ns (review finding R5, open in releases 1.2 and
+       1.3). Every failing case in those runs lay within five ``clk`` cycles
+       after the first pulse, but no safe spacing has been derived
    * - core reset during a calibration
      - the calibration ends without a kernel write; BUSY clears and ABORTED is
        set

@@ -869,8 +869,10 @@ path stay), cells of the database that then drive nothing are taken out, and the
 hold of the new paths is checked again on the extracted values after
 ``repair_timing``, whose last figures can read a miss as met. A new net with more
 than 16 loads is cut into groups of at most 16 with a buffer each, because the
-cones pass synthesis's buffers and would leave one gate driving a whole tree. A
-second session of the script then checks the new paths in func mode.
+cones pass synthesis's buffers and would leave one gate driving a whole tree, and
+a net of the base that takes more than four new loads gives them to buffers of
+their own, so that its driver keeps its slew. A second session of the script then
+checks the new paths in func mode.
 
 A new register takes the clock leaf of the scan flop that it joins in the chain,
 and that flop is sought among the registers whose clock traces back through the
@@ -878,7 +880,10 @@ tree's buffers to the register's own clock in the synthesized netlist (``clk``
 here). The first development run of release 1.3 chose among every register whose
 leaf was not a ``pclk`` leaf, put the 23 new registers on a leaf of the gated
 ``u_calibration.solver_clk``, and failed ``equiv``, ``rtl`` and the gate
-simulation (the kernel write took a stale target). Release 1.2's stage runs the
+simulation (the kernel write took a stale target). The same run left the 46
+loads of ``cal_start`` on one OR3 and the 23 new scan enables on the net of one
+base buffer, and ``electrical`` counted 46 and then 33 pins over the slew limit
+(0.498 and 0.338 ns at SS, against 0.32 ns). Release 1.2's stage runs the
 same script with none of the release 1.3 steps, and its edited database,
 rebuilt with the final script, is the one of r07 in every instance, pin and
 wire.
@@ -923,20 +928,23 @@ multiplexer inputs joining the tie-low net of release 1.2.
    * - buffers on the ``cal_start`` net, which the cones give without
        synthesis's buffer tree (46 loads, cut into four groups of at most 16)
      - 4
+   * - buffers in front of the new registers' scan enables, which would
+       otherwise add 23 loads to one scan enable net of the base (two groups)
+     - 2
    * - hold buffers in shift mode on the scan path through the new registers,
        from the check on the extracted values (two passes at FF)
      - 3
    * - total (goal ``cells_added``)
-     - 101
+     - 103
 
 Removed are the 72 registers and the eleven hold buffers that stood between
 ``CAL_TARGET`` or ``CAL_TAG`` and the multiplexer pins that moved (83 cells).
 ``signoff/ladysmith_lin_eco2.toml`` names them among the ``[frozen]`` exceptions
-against release 1.2's database. The nets whose wires change are the 457 that the
+against release 1.2's database. The nets whose wires change are the 461 that the
 stage counts as changed (the new cells' nets, the nets whose pins change with the
-moves, the removals and the scan joins, and 172 routed nets whose M1 or M2
+moves, the removals and the scan joins, and 174 routed nets whose M1 or M2
 shapes lie on new cells' sites), and 83 nets are removed with the cells. The
 routing stage routes one held net again as well, the scan net into
 ``capture_index[1]`` (``net6097``), because with it held ``detailed_route`` stops
 on DRT-1231 (no access point for that flop's SI) in its second optimization pass,
-at 8 and at 12 threads. The goal ``nets_rerouted`` is 541, the sum.
+at 8 and at 12 threads. The goal ``nets_rerouted`` is 545, the sum.

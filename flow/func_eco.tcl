@@ -866,6 +866,59 @@ if {[info exists ::env(FUNC_ECO_MAX_FANOUT)] && $::env(FUNC_ECO_MAX_FANOUT) ne "
     }
   }
   puts "func eco: $fanout_buffers buffers on new nets over $limit loads"
+
+  # A net of the base that takes more than FUNC_ECO_NEW_LOADS new loads (the scan
+  # enable of a joined chain) gives them to buffers of their own, so that its driver,
+  # sized for its old loads, keeps its slew.
+  set new_loads {}
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $base_pins [$net getName]]
+          || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict lappend new_loads [$net getName] $iterm
+    }
+  }
+  set load_buffers 0
+  dict for {name loads} $new_loads {
+    if {[llength $loads] <= $::env(FUNC_ECO_NEW_LOADS)} {
+      continue
+    }
+    set groups [load_groups $loads $limit]
+    puts "func eco: $name takes [llength $loads] new pins, given [llength $groups] buffers"
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set pins [lmap load $group {
+        get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }]
+      set buffer_name eco_load_$load_buffers
+      insert_buffer -buffer_cell $fanout_cell -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer_name -net_name eco_load_net_$load_buffers
+      set buffer ""
+      foreach other [[[lindex $group 0] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+      if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+        fail "no load buffer in front of [[[lindex $group 0] getInst] getName]"
+      }
+      place_cell $buffer [list $x $y]
+      incr load_buffers
+    }
+  }
+  puts "func eco: $load_buffers buffers in front of new loads on old nets"
 }
 
 # timing of the new paths

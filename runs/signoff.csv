@@ -37,3 +37,22 @@ ladysmith_lin_eco,setup_slack_ns,0.045689
 ladysmith_lin_eco,synth_cells,57078
 ladysmith_lin_eco,timed_endpoints,38152
 ladysmith_lin_eco,wire_length_um,286126
+ladysmith_lin_eco2,bench_cal_cycles,7380
+ladysmith_lin_eco2,bench_chain_latency,3
+ladysmith_lin_eco2,bench_corrected_samples,25034
+ladysmith_lin_eco2,bench_correction_latency,12
+ladysmith_lin_eco2,bench_stream_cycles,12517
+ladysmith_lin_eco2,cell_area_um2,8620.67
+ladysmith_lin_eco2,core_area_um2,22842.8
+ladysmith_lin_eco2,correction_samples_per_cycle,2
+ladysmith_lin_eco2,die_area_um2,24261.1
+ladysmith_lin_eco2,excepted_endpoints,1054
+ladysmith_lin_eco2,exceptions,9
+ladysmith_lin_eco2,hold_slack_ns,0.014873
+ladysmith_lin_eco2,max_delays_ns,0.833
+ladysmith_lin_eco2,period_ns,0.833
+ladysmith_lin_eco2,power_mw,57.9963
+ladysmith_lin_eco2,setup_slack_ns,0.045175
+ladysmith_lin_eco2,synth_cells,57293
+ladysmith_lin_eco2,timed_endpoints,37907
+ladysmith_lin_eco2,wire_length_um,286788

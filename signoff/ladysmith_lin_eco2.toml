@@ -26,8 +26,8 @@ except = ["u_apb_control.phasor[12]*", "u_apb_control.phasor[13]*", "u_apb_contr
 reason = "a functional ECO on the release 1.2 database: new cells go into free sites and no cell of it moves; the 72 registers of the unused phasor entries 12 to 15 that release 1.2 kept are taken out, with the cells left driving nothing: the eleven hold buffers between CAL_TARGET or CAL_TAG and the kernel memories' multiplexer, whose loads move to the new core-side registers"
 
 # ECO targets, derived in the specification (Functional ECO, release 1.3): 23
-# registers, 47 next-state gates, 24 inverters, 4 fanout buffers and 3 hold buffers;
-# the nets are the stage's 457 changed and 83 removed, and the held scan net that the routing stage
+# registers, 47 next-state gates, 24 inverters, 6 load buffers and 3 hold buffers;
+# the nets are the stage's 461 changed and 83 removed, and the held scan net that the routing stage
 # routes again (net6097)
 [[goal]]
 figure = "cells_moved"
@@ -35,11 +35,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 101
+max = 103
 
 [[goal]]
 figure = "nets_rerouted"
-max = 541
+max = 545
 
 # the failing case: release 1.2's RTL back in the patched copy
 [[fault]]

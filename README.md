@@ -23,11 +23,13 @@ edge (`west_data`), is corrected in the east half, and leaves on the north edge
 RTL frozen at commit 16a881a. Outline from 54% utilization: die bounding box
 224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-The hand-off is release 1.2, the ECO'd database of run r07 (`make release
-NUM_CORES=12` from an empty build folder in a clean clone of commit f93eea8),
-which signs off with SIGNOFF PASS for the base and for the ECO; see Release 1.2
-for its figures and what was run. Its base is release 1.1, run r06, whose
-figures follow.
+The flow's hand-off is now release 1.3's database (`make func-eco2`, see
+Release 1.3), whose release run r08 is under way at this commit. Until r08 has
+signed it off, the signed-off hand-off is release 1.2, the ECO'd database of
+run r07 (`make release NUM_CORES=12` from an empty build folder in a clean clone
+of commit f93eea8), which signs off with SIGNOFF PASS for the base and for the
+ECO; see Release 1.2 for its figures and what was run. Its base is release 1.1,
+run r06, whose figures follow.
 
 Release 1.1 signs off on run r06. `make release NUM_CORES=12` ran from an empty
 build folder in a clean clone of commit bfd8121 (RTL of 16a881a), with nothing
@@ -73,6 +75,51 @@ The flow now keeps shift hold across detailed routing. On r05 the paths from
 that puts the deep `clk` tree 46 ps later than routed and the chain-heavy `pclk`
 tree only 13 ps later. The flow's shift repair holds those paths to 20 ps more
 hold than the constraints ask; on r06 they lost 19.7 ps and kept +21.4 ps.
+
+## Release 1.3
+
+Release 1.3 is a second functional ECO, made on release 1.2's hand-off database.
+It fixes review finding E2 and builds the phasor table with its twelve entries
+only. Its run is r08 (`make release NUM_CORES=12` in a clean clone of the
+commit that first carries this section); until r08 has ended, the figures
+below are those of the development run at 3a40112 with the stage's later
+settings (scan enable buffers), on r07's release 1.2 database.
+
+The fault (E2): a calibration whose kernel write falls within about four `clk`
+cycles after an APB reset wrote entry 0 with tag 0, because CAL_TARGET and
+CAL_TAG reset at once while the abort reached the engine later. The testbench
+run `kernel_write_reset` now sweeps an APB reset from six `clk` cycles before
+to six after the kernel write, at `clk` 833 ps and at 100 ns against `pclk` at
+10 ns. On release 1.2's RTL it fails at offsets 0 to 3 (entry 0 overwritten, 16
+errors); on release 1.3's it passes, each entry either unchanged or holding the
+calibration's own result under its own tag, as the specification (Resets
+during a calibration) states. The sign-off's fault run puts release 1.2's
+`apb_control.sv` and `calibration_engine.sv` back and sees the bench fail.
+
+The change (`eco/calibration_reset.patch`, applied after the first patch): the
+engine copies CAL_TARGET and CAL_TAG into 23 registers of its own when a
+calibration starts, and the kernel write uses the copies. The phasor table is
+read entry by entry, because a read through the four-bit index made synthesis
+build sixteen entries, so the patched netlist has no register of entries 12 to
+15 and the 72 that release 1.2 kept are taken out. `make func-eco2` runs the
+stage of release 1.2 with the steps the change needs (loads of CAL_TARGET and
+CAL_TAG moved to the new registers, cells left without loads taken out, hold
+checked again on extracted values, buffers for new loads over 16 on a new net
+or over four on an old one), routes only the changed nets, and confirms each
+router check marker on the new wiring in a window centred on it, so that
+routing ends in one round. The specification (Functional ECO) derives the
+goals.
+
+| Figure | Limit or goal | Release 1.2 (r07) | Release 1.3 (development run) | State |
+| --- | --- | --- | --- | --- |
+| setup at SS, func | 0 ps | +45.7 ps | +45.2 ps | met |
+| hold, func and shift (SS, TT, FF) | 0 ps, 5 ps aimed | +36.4, +23.1, +14.9 ps | +36.6, +24.2, +14.9 ps | met |
+| shift setup at SS | 0 ps | +1,682.5 ps | +1,682.5 ps | met |
+| cells moved, added, removed | 0, at most 103 | 0, 14, 16 | 0, 103, 83 | met |
+| nets rerouted | at most 545 | 99 | 544 by the stage, and `net6097` | met |
+| routing rounds, time at 12 threads | | 2, 26 min | 1, 17 min with the check | |
+
+The rows of r08 replace these when it ends.
 
 ## Release 1.2
 
@@ -179,25 +226,43 @@ not run on that database.
   register of the same entry (53 differences in cycle 0 in accumulator 2, a
   block the ECO does not touch), was not found; the tie cell of release 1.2
   passes the check (`runs/eco_trials.rst`).
-- The ECO's router check finds one marker group on one new net (`net3893`, M3
-  end-of-line keep-out and spacing on the net alone) after the first round in
-  every run, at the same place, which the router itself does not report; a
-  second round routes that net again and clears it, which doubles the stage's
-  routing time (r07: 13.5 and 12.5 minutes at 12 threads).
-- A calibration whose kernel write falls within about four `clk` cycles after
-  an APB reset writes entry 0 with tag 0, because CAL_TARGET and CAL_TAG reset
-  at once while the abort reaches the engine later (review finding E2, as old
-  as release 1.0, not fixed and not covered by a bench case).
-- At power-up with `clk` at 100 ns, a `presetn` pulse that no `clk` edge samples
-  leaves the new hold register unknown in a four-state simulation (review
-  finding E3); the four-state check runs at the nominal clocks only.
+- Release 1.2's router check finds one marker group on one new net (`net3893`,
+  M3 end-of-line keep-out and spacing on the net alone) after the first round
+  in every run, which the router itself does not report, and a second round
+  clears it (r07: 13.5 and 12.5 minutes at 12 threads). The cause is the
+  check's tiling: a net that crosses a tile's edge beside a via stack is read
+  there with part of its shapes. Release 1.3's stage confirms each marker on
+  the new wiring in a window centred on it and routes in one round; release
+  1.2's stage is left as it was.
+- E2 (a kernel write within about four `clk` cycles after an APB reset wrote
+  entry 0 with tag 0) is fixed in release 1.3; releases 1.0 to 1.2 have it.
+- E3 is open: at power-up with `clk` at 100 ns, a `presetn` pulse that no `clk`
+  edge samples leaves the hold register unknown in a four-state simulation,
+  and the first transfer waits without end there. `make check-four-state-slow`
+  shows it on releases 1.2 and 1.3 and stays out of `make checks` as a listed
+  miss. Two fixes proposed for release 1.3 failed their review (R1 to R4 in
+  `doc/design_review.rst`).
+- R5 is open: two minimum `presetn` pulses in quick succession can end the
+  second hold on the answer to the first, and the core side then cuts the next
+  transfer (10, 30 and 30 of 351 cases at `clk` 30, 50 and 100 ns). `make
+  check-reset-pair` shows it on release 1.3 and stays out of `make checks` as
+  a listed miss. Release 1.2 has the same hold logic.
+- One mutant survives the bench in release 1.3's `mutants` run (a stuck-at-0
+  on `command_kind[0]` in the compare that decodes a window write). The kernel
+  bank samples that decode only with a window request, which only the window
+  read (kind 1) and window write (kind 2) raise, and for those two kinds the
+  mutated compare gives the same result, so the mutant is equivalent by
+  reasoning (not proved). The sign-off's `mutants` bar passes with it.
+- The testbench ends with exit code 0 after BENCH FAIL; the sign-off and the
+  project's checks read the verdict line, not the exit code.
 - The locked size limit (`cells = 104000`) is twice the statement of work's
   about 52,000 cells; the size check passes under it.
 
 ## Hand-off views
 
 `make views` builds every view into `build/views` from the hand-off database,
-the ECO'd one (`make func-eco`); release 1.1's views came from r06's database.
+release 1.3's (`make func-eco2`); release 1.2's views came from r07's ECO'd
+database and release 1.1's from r06's.
 `make signoff` builds them as part of the release run. In r07 they were built
 from the ECO'd database, with the M8 supply straps in the LEF as pins beside the
 M9 ones, and the view, pair, stand-alone constraint and abutment checks passed
@@ -298,12 +363,14 @@ clean clone at 0cb5c1e, on a machine shared with other runs.
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages in `build/ladysmith_lin`, each rerun when its inputs' content changes |
 | `make eco` | the ECO stage: times the final database in both modes at SS, TT and FF, repairs it under its margins, links the hand-off database in `build/ladysmith_lin/handoff` |
+| `make func-eco`, `make func-eco2` | the functional ECOs of release 1.2 (on the base hand-off) and release 1.3 (on release 1.2's), each linking its database in its `handoff` folder |
+| `make check-four-state-slow`, `make check-reset-pair` | listed misses (E3 and R5), which fail on release 1.3 and stay out of `make checks` |
 | `make image` | the layout picture above |
 | `make port-table PORT_TABLE_RUN=...` | the port table of the integration notes |
 | `make checks`, `make checks-fault` | the project's own checks and their failure demonstrations |
 | `make signoff-early` | constraints and taps on the placed database |
 | `make views` | GDS, L-shaped LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF in `build/views` |
-| `make signoff` | every stage from a clean checkout, the ECO stage, the views, the full sign-off run (which compares the figures with `runs/signoff.csv`) and the own checks with their failure demonstrations |
+| `make signoff` | every stage from a clean checkout, the ECO stage, both functional ECOs, the views, the three sign-off configurations side by side (each compares its figures with `runs/signoff.csv`) and the own checks with their failure demonstrations on release 1.3's database |
 | `make record` | a sign-off run of its own with `--record`, which rewrites `runs/signoff.csv` after a change that moves the figures |
 | `make release` | `make signoff`, then the sign-off command with `--release` |
 
