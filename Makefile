@@ -95,13 +95,6 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.hash
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# layout picture
-image: runs/ladysmith_lin_layout.png
-
-# The hand-off GDS is a link, and the picture reads the DEF that lies beside its target.
-runs/ladysmith_lin_layout.png: $(FUNC_ECO2_HANDOFF)/timing.txt flow/layout_image.py
-	klayout -zz -r flow/layout_image.py -rd gds=$(realpath $(FUNC_ECO2_HANDOFF)/6_final.gds) -rd image=$@ -rd width=800
-
 # own checks
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
@@ -123,6 +116,13 @@ include flow/eco.mk
 include flow/func_eco.mk
 include flow/func_eco2.mk
 include checks.mk
+
+# layout picture
+image: runs/ladysmith_lin_layout.png
+
+# The hand-off GDS is a link, and the picture reads the DEF that lies beside its target.
+runs/ladysmith_lin_layout.png: $(FUNC_ECO2_HANDOFF)/timing.txt flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$(realpath $(FUNC_ECO2_HANDOFF)/6_final.gds) -rd image=$@ -rd width=800
 
 # continuous integration
 # The bench and the model run first because they take a minute; the flow then

@@ -195,7 +195,15 @@ time.
        1 and the core side is reset by ``rst_n`` at power-up too.
      - medium
      - Not fixed in release 1.3. Two fixes were proposed and each failed review
-       (R1 to R4 below), so the hold logic stays as in release 1.2.
+       (R1 to R4 below), so the hold logic stays as in release 1.2. A third
+       proposal, not in the repository, set the hold on a seen core reset, held
+       the core side's answer high through a core reset and raised a new hold
+       only once the last answer had fallen; it passed the slow four-state run
+       and the two-pulse sweep of R5 in simulation, but its own review found
+       a ``presetn`` pulse well ahead of ``rst_n`` at power-up unknown until the
+       core reset at the nominal clocks, and a ``presetn`` during a long core
+       reset stalling the bus until that reset ends (both medium), so it was
+       not taken into release 1.3 either.
      - open; ``make check-four-state-slow`` (``clk`` 100 ns) fails on release
        1.2 and on release 1.3 and is listed as a miss; ``make check-four-state``
        runs at ``clk`` 833 ps and 11 ns

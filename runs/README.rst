@@ -147,3 +147,30 @@ the record names sign-off. Ideal clocks before the clock tree.
      - 0 router violations; DRC, LVS, routing pass in sign-off
      - 8,633 (ECO); 8,637 (base)
      - ``r07_release.rst``
+   * - release 1.3, development runs 1 to 3
+     - 8c18b97, 3a40112 and 586256d's tree in the development checkout, the
+       second ECO on r07's release 1.2 database
+     - run 1 SIGNOFF FAIL (``equiv``, ``rtl``, ``gatesim``, ``electrical``:
+       new registers on a gated clock's leaf, an unbuffered 46-load net); run
+       2 SIGNOFF FAIL (``electrical``, one scan enable net); run 3 SIGNOFF
+       PASS, recorded, own checks pass
+     - +45.1 (run 1), +45.0 (run 2), +45.2 (run 3), sign-off
+     - 0
+     - +14.4 (run 1), +14.9 (runs 2 and 3), sign-off
+     - 0
+     - 0 router violations; DRC, LVS, routing pass in sign-off
+     - 8,623.3 (run 1), 8,620.5 (run 2), 8,620.7 (run 3)
+     - ``r08_release.rst`` (Development runs)
+   * - r08
+     - 586256d, ``make release NUM_CORES=12`` in a clean clone beside the
+       development checkout, empty build folder
+     - base, release 1.2 and release 1.3, each SIGNOFF PASS with the lock
+       compared, own checks on release 1.3's database, ``--release`` on all
+       three
+     - +45.2 (sign-off, release 1.3); +45.7 (base and release 1.2)
+     - 0
+     - +14.9 (func and shift, sign-off, all three)
+     - 0
+     - 0 router violations; DRC, LVS, routing pass in sign-off
+     - 8,621 (release 1.3); 8,633 (release 1.2); 8,637 (base)
+     - ``r08_release.rst``

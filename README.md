@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![layout](runs/ladysmith_lin_layout.png)
 
-The picture (`make image`, `flow/layout_image.py`) shows the release 1.2 hand-off, r07's ECO'd database: the placed cells shaded by unit, the six SRAMs, the
+The picture (`make image`, `flow/layout_image.py`) shows the release 1.3 hand-off, r08's database: the placed cells shaded by unit, the six SRAMs, the
 notch left for the band's clock divider, and the pin groups on each edge. Data
 enters on the south edge (`south_data`) and from the band below on the west
 edge (`west_data`), is corrected in the east half, and leaves on the north edge
@@ -20,16 +20,15 @@ edge (`west_data`), is corrected in the east half, and leaves on the north edge
 
 ## Status
 
-RTL frozen at commit 16a881a. Outline from 54% utilization: die bounding box
+RTL frozen at commit 16a881a; release 1.2 applies `eco/reset_handshake.patch` to it, and release 1.3 `eco/calibration_reset.patch` after that. Outline from 54% utilization: die bounding box
 224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-The flow's hand-off is now release 1.3's database (`make func-eco2`, see
-Release 1.3), whose release run r08 is under way at this commit. Until r08 has
-signed it off, the signed-off hand-off is release 1.2, the ECO'd database of
-run r07 (`make release NUM_CORES=12` from an empty build folder in a clean clone
-of commit f93eea8), which signs off with SIGNOFF PASS for the base and for the
-ECO; see Release 1.2 for its figures and what was run. Its base is release 1.1,
-run r06, whose figures follow.
+The hand-off is release 1.3, the database of the second functional ECO made by
+run r08 (`make release NUM_CORES=12` from an empty build folder in a clean clone
+of commit 586256d), which signs off with SIGNOFF PASS for the base, release 1.2
+and release 1.3; see Release 1.3 for its figures and what was run. Its figures
+in this README come from r08 at 586256d unless a row or paragraph names another
+run. Release 1.2 (r07) and release 1.1 (r06) follow with their own figures.
 
 Release 1.1 signs off on run r06. `make release NUM_CORES=12` ran from an empty
 build folder in a clean clone of commit bfd8121 (RTL of 16a881a), with nothing
@@ -78,12 +77,21 @@ hold than the constraints ask; on r06 they lost 19.7 ps and kept +21.4 ps.
 
 ## Release 1.3
 
-Release 1.3 is a second functional ECO, made on release 1.2's hand-off database.
-It fixes review finding E2 and builds the phasor table with its twelve entries
-only. Its run is r08 (`make release NUM_CORES=12` in a clean clone of the
-commit that first carries this section); until r08 has ended, the figures
-below are those of the development run at 3a40112 with the stage's later
-settings (scan enable buffers), on r07's release 1.2 database.
+Release 1.3 is a second functional ECO, made on release 1.2's hand-off database,
+and its hand-off is the ECO'd database and the views built from it. It fixes
+review finding E2 and builds the phasor table with its twelve entries only. Run
+r08 made it: `make release NUM_CORES=12` in a clean clone of commit 586256d,
+laid beside the development checkout so that the lock check compares, with an
+empty build folder (16:41 to 20:12 UTC on 2026-12-24), with nothing set by hand,
+stopped or restarted. It rebuilt release 1.1's and release 1.2's databases (the
+same bytes as r07's, the release 1.2 stage's edited and routed databases
+included), ran the second ECO on release 1.2's hand-off, built the views from
+release 1.3's database, and gave SIGNOFF PASS for all three configurations (29, 31 and 31 checks,
+the lock compared in each), every own check and failure demonstration on
+release 1.3's database, and SIGNOFF PASS again in the three release runs
+(`--release`, nothing may be open; reports read verdict PASS, release true, no
+check unrun). The record is
+`runs/r08_release.rst`; tag `v1.3` marks the commit that carries it.
 
 The fault (E2): a calibration whose kernel write falls within about four `clk`
 cycles after an APB reset wrote entry 0 with tag 0, because CAL_TARGET and
@@ -91,35 +99,52 @@ CAL_TAG reset at once while the abort reached the engine later. The testbench
 run `kernel_write_reset` now sweeps an APB reset from six `clk` cycles before
 to six after the kernel write, at `clk` 833 ps and at 100 ns against `pclk` at
 10 ns. On release 1.2's RTL it fails at offsets 0 to 3 (entry 0 overwritten, 16
-errors); on release 1.3's it passes, each entry either unchanged or holding the
-calibration's own result under its own tag, as the specification (Resets
-during a calibration) states. The sign-off's fault run puts release 1.2's
-`apb_control.sv` and `calibration_engine.sv` back and sees the bench fail.
+errors); on release 1.3's RTL and in the gate simulation of its netlist it
+passes, each entry either unchanged or holding the calibration's own result
+under its own tag, as the specification (Resets during a calibration) states.
+The sign-off's fault run puts release 1.2's `apb_control.sv` and
+`calibration_engine.sv` back and sees the bench fail.
 
 The change (`eco/calibration_reset.patch`, applied after the first patch): the
 engine copies CAL_TARGET and CAL_TAG into 23 registers of its own when a
 calibration starts, and the kernel write uses the copies. The phasor table is
 read entry by entry, because a read through the four-bit index made synthesis
 build sixteen entries, so the patched netlist has no register of entries 12 to
-15 and the 72 that release 1.2 kept are taken out. `make func-eco2` runs the
-stage of release 1.2 with the steps the change needs (loads of CAL_TARGET and
-CAL_TAG moved to the new registers, cells left without loads taken out, hold
-checked again on extracted values, buffers for new loads over 16 on a new net
-or over four on an old one), routes only the changed nets, and confirms each
-router check marker on the new wiring in a window centred on it, so that
-routing ends in one round. The specification (Functional ECO) derives the
-goals.
+15, the 72 that release 1.2 kept are taken out, and the `rtl` check proves every
+register. `make func-eco2` runs the stage of release 1.2 with the steps the
+change needs (loads of CAL_TARGET and CAL_TAG moved to the new registers, cells
+left without loads taken out, hold checked again on extracted values, buffers
+for more than 16 loads on a new net or more than four new loads on an old one,
+new registers on a leaf of their own clock), routes only the changed nets, and
+counts a router check marker on the new wiring only when a window centred on it
+finds it again, so that routing ends in one round. The specification
+(Functional ECO) derives the goals.
 
-| Figure | Limit or goal | Release 1.2 (r07) | Release 1.3 (development run) | State |
-| --- | --- | --- | --- | --- |
-| setup at SS, func | 0 ps | +45.7 ps | +45.2 ps | met |
-| hold, func and shift (SS, TT, FF) | 0 ps, 5 ps aimed | +36.4, +23.1, +14.9 ps | +36.6, +24.2, +14.9 ps | met |
-| shift setup at SS | 0 ps | +1,682.5 ps | +1,682.5 ps | met |
-| cells moved, added, removed | 0, at most 103 | 0, 14, 16 | 0, 103, 83 | met |
-| nets rerouted | at most 545 | 99 | 544 by the stage, and `net6097` | met |
-| routing rounds, time at 12 threads | | 2, 26 min | 1, 17 min with the check | |
+Base, release 1.2 and release 1.3, sign-off figures of r08 (each configuration's
+`report.json`) unless the row names an own check; the base and release 1.2
+columns equal r07's:
 
-The rows of r08 replace these when it ends.
+| Figure | Limit or goal | Base (release 1.1) | Release 1.2 | Release 1.3 | State |
+| --- | --- | --- | --- | --- | --- |
+| setup at SS, func | 0 ps | +45.7 ps | +45.7 ps | +45.2 ps | met |
+| hold, func and shift (SS, TT, FF) | 0 ps, 5 ps aimed | +36.5, +23.2, +14.9 ps | +36.4, +23.1, +14.9 ps | +36.6, +24.2, +14.9 ps | met |
+| shift setup at SS | 0 ps | +1,682.3 ps | +1,682.5 ps | +1,682.5 ps | met |
+| cells moved, added, removed | 0; at most 103 | | 0, 14, 16 | 0, 103, 83 | met |
+| nets rerouted | at most 545 | | 99 | 539 | met |
+| placed cells, cell area | | 67,054, 8,637.3 um2 | 67,052, 8,633.3 um2 | 67,072, 8,620.7 um2 | |
+| clock skew, port skew, clock slew at TT | 30 ps port skew, 60 ps slew | 42.8, 21.8, 19.1 ps | 42.7, 21.9, 19.1 ps | 43.0, 22.3, 30.6 ps | met |
+| clock insertion and skew at SS (`make check-clock`) | 350 ps, 80 ps | r06: 282.3, 47.9 ps | r07: 282.4, 48.0 ps | 282.8, 48.7 ps | met |
+| power at TT | | 58.0 mW | 58.0 mW | 58.0 mW | |
+| static IR drop | 2% per rail | 1.00% | 1.00% | 1.00% (6.98 mV) | met |
+| DRC, LVS, routing | no marker | clean | clean | clean | met |
+| scan shift (`make check-scan`) | | r06: 7,423 flops | r07: 7,410 flops | 8 chains, 7,361 flops, no mismatch | met |
+| routing rounds, stage time at 12 threads | | 62 min synthesis to GDS | 2, 38 min | 1, 35 min (routing 14.7) | |
+
+Clock slew at TT rose from 19.1 to 30.6 ps because the 23 new registers hang on
+one leaf of the register tree (`clknet_leaf_15_clk_regs`); the limit is 60 ps.
+Review finding E3 is not fixed (see Open items): the four-state check passes at
+the nominal clocks and at `clk` 11 ns on release 1.3's RTL, and fails at `clk`
+100 ns on releases 1.2 and 1.3.
 
 ## Release 1.2
 
@@ -240,14 +265,14 @@ not run on that database.
   edge samples leaves the hold register unknown in a four-state simulation,
   and the first transfer waits without end there. `make check-four-state-slow`
   shows it on releases 1.2 and 1.3 and stays out of `make checks` as a listed
-  miss. Two fixes proposed for release 1.3 failed their review (R1 to R4 in
-  `doc/design_review.rst`).
+  miss. Three fixes proposed for release 1.3 failed their reviews (R1 to R4
+  and the third proposal's findings under E3 in `doc/design_review.rst`).
 - R5 is open: two minimum `presetn` pulses in quick succession can end the
   second hold on the answer to the first, and the core side then cuts the next
   transfer (10, 30 and 30 of 351 cases at `clk` 30, 50 and 100 ns). `make
   check-reset-pair` shows it on release 1.3 and stays out of `make checks` as
   a listed miss. Release 1.2 has the same hold logic.
-- One mutant survives the bench in release 1.3's `mutants` run (a stuck-at-0
+- One mutant survives the bench in the `mutants` runs of releases 1.2 and 1.3 (a stuck-at-0
   on `command_kind[0]` in the compare that decodes a window write). The kernel
   bank samples that decode only with a window request, which only the window
   read (kind 1) and window write (kind 2) raise, and for those two kinds the
@@ -263,10 +288,10 @@ not run on that database.
 `make views` builds every view into `build/views` from the hand-off database,
 release 1.3's (`make func-eco2`); release 1.2's views came from r07's ECO'd
 database and release 1.1's from r06's.
-`make signoff` builds them as part of the release run. In r07 they were built
-from the ECO'd database, with the M8 supply straps in the LEF as pins beside the
-M9 ones, and the view, pair, stand-alone constraint and abutment checks passed
-on them.
+`make signoff` builds them as part of the release run. In r08 they were built
+from release 1.3's database, with the M8 supply straps in the LEF as pins beside
+the M9 ones, and the view, pair, stand-alone constraint and abutment checks
+passed on them (see Release 1.3 and `runs/r08_release.rst`).
 
 | View | File in `build/views` | Built by |
 | --- | --- | --- |
@@ -326,6 +351,25 @@ stage, which CI's targets do not read, and the commit after 1fbec3c changes
 this README only. Not run: the own checks on the base database in r07 (r06's
 figures stand for it), and the view and pair checks beyond six times the
 interface load or 40 ps of input slew.
+
+Run for release 1.3: r08, one `make release NUM_CORES=12` in a clean clone of
+586256d beside the development checkout (the three sign-offs, the views, every
+own check and failure demonstration on release 1.3's database, and `signoff run
+--release` on all three configurations; see Release 1.3 and
+`runs/r08_release.rst`). Before it, in the development checkout on r07's
+databases: the release 1.2 stage's edit rebuilt with the final `func_eco.tcl`
+(the same bytes as r07's), three development runs of the release 1.3 stage (the
+first failed `equiv`, `rtl`, gate simulation and `electrical` because the new
+registers took a gated clock's leaf and the new loads were not buffered, the
+second failed `electrical` on one scan enable net, the third gave SIGNOFF PASS
+and its figures went into `runs/signoff.csv`), every own check and failure
+demonstration on the third, and the listed misses `make check-four-state-slow`
+and `make check-reset-pair`, which fail. The layout picture was drawn from
+r08's release 1.3 GDS with the command of `make image`, whose rule was moved
+below the makefile includes after r08 because it read the hand-off folder's
+name before it was set. Not run: the own checks on the base and release 1.2
+databases in r08 (r06's and r07's figures stand for them), and the views beyond
+six times the interface load or 40 ps of input slew.
 
 ## Documents
 
