@@ -179,8 +179,9 @@ hold uncertainty and the 5% derate of the constraints.
      - 2 rounds; stage 17:45 to 18:23, 38 min
      - 1 round; stage 18:23 to 18:58, 35 min (synthesis, edit 5 min, func repair session 4, routing 15, final report and timing 10)
 
-Clock slew at TT rose to 30.6 ps because the 23 new registers hang on one leaf
-of the register tree (``clknet_leaf_15_clk_regs``); the limit is 60 ps.
+Clock slew at TT rose to 30.6 ps. The 23 new registers hang on one leaf of the
+register tree (``clknet_leaf_15_clk_regs``), which is the likely cause but was
+not traced to the pin. The limit is 60 ps.
 
 Sign-off
 --------

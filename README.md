@@ -140,8 +140,9 @@ columns equal r07's:
 | scan shift (`make check-scan`) | | r06: 7,423 flops | r07: 7,410 flops | 8 chains, 7,361 flops, no mismatch | met |
 | routing rounds, stage time at 12 threads | | 62 min synthesis to GDS | 2, 38 min | 1, 35 min (routing 14.7) | |
 
-Clock slew at TT rose from 19.1 to 30.6 ps because the 23 new registers hang on
-one leaf of the register tree (`clknet_leaf_15_clk_regs`); the limit is 60 ps.
+Clock slew at TT rose from 19.1 to 30.6 ps; the 23 new registers hang on one
+leaf of the register tree (`clknet_leaf_15_clk_regs`), which is the likely
+cause but was not traced to the pin. The limit is 60 ps.
 Review finding E3 is not fixed (see Open items): the four-state check passes at
 the nominal clocks and at `clk` 11 ns on release 1.3's RTL, and fails at `clk`
 100 ns on releases 1.2 and 1.3.
