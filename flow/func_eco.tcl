@@ -36,6 +36,16 @@ proc pin_net {inst pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
+proc net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  return $driver
+}
+
 proc new_net {name} {
   if {[$::block findNet $name] ne "NULL"} {
     fail "net $name exists already"
@@ -111,12 +121,7 @@ foreach entry $::eco_leaves {
   if {$inverter ne "NULL"} {
     set source [pin_net $inverter A]
     while {$source ne $output} {
-      set driver ""
-      foreach iterm [$source getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
+      set driver [net_driver $source]
       if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
         fail "[$inverter getName] is not driven by [$register getName]"
       }
@@ -551,12 +556,7 @@ proc distance {a b} {
 # (u_calibration.solver_clk and the others, whose leaves end in the same name).
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return [$net getName]
     }
@@ -624,12 +624,7 @@ dict for {clock names} $chains {
     if {$si_net eq "NULL"} {
       continue
     }
-    set driver ""
-    foreach iterm [$si_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $si_net]
     if {$driver eq "" || ![string match {SDFH*} [[$driver getMaster] getName]]
         || [string match *first_stage* [$driver getName]]} {
       continue
@@ -814,6 +809,29 @@ proc load_groups {iterms limit} {
             [load_groups [lrange $sorted $half end] $limit]]
 }
 
+proc buffer_group {group cell buffer_name net_name} {
+  set x 0
+  set y 0
+  foreach load $group {
+    lassign [$load getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set pins [lmap load $group {
+    get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  }]
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -buffer_name $buffer_name -net_name $net_name
+  set buffer [net_driver [[lindex $group 0] getNet]]
+  if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+    fail "no buffer $buffer_name in front of [[[lindex $group 0] getInst] getName]"
+  }
+  place_cell $buffer [list $x $y]
+}
+
 set fanout_buffers 0
 if {[info exists ::env(FUNC_ECO_MAX_FANOUT)] && $::env(FUNC_ECO_MAX_FANOUT) ne ""} {
   set limit $::env(FUNC_ECO_MAX_FANOUT)
@@ -835,32 +853,7 @@ if {[info exists ::env(FUNC_ECO_MAX_FANOUT)] && $::env(FUNC_ECO_MAX_FANOUT) ne "
       set groups [load_groups $loads $limit]
       puts "func eco: [$net getName] drives [llength $loads] pins, cut into [llength $groups] groups"
       foreach group $groups {
-        set x 0
-        set y 0
-        foreach load $group {
-          lassign [$load getAvgXY] found load_x load_y
-          set x [expr {$x + $load_x}]
-          set y [expr {$y + $load_y}]
-        }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        set pins [lmap load $group {
-          get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        }]
-        set buffer_name eco_fanout_$fanout_buffers
-        insert_buffer -buffer_cell $fanout_cell -load_pins $pins \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name $buffer_name -net_name eco_fanout_net_$fanout_buffers
-        set buffer ""
-        foreach other [[[lindex $group 0] getNet] getITerms] {
-          if {[$other isOutputSignal]} {
-            set buffer [$other getInst]
-          }
-        }
-        if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
-          fail "no fanout buffer in front of [[[lindex $group 0] getInst] getName]"
-        }
-        place_cell $buffer [list $x $y]
+        buffer_group $group $fanout_cell eco_fanout_$fanout_buffers eco_fanout_net_$fanout_buffers
         incr fanout_buffers
       }
     }
@@ -889,32 +882,7 @@ if {[info exists ::env(FUNC_ECO_MAX_FANOUT)] && $::env(FUNC_ECO_MAX_FANOUT) ne "
     set groups [load_groups $loads $limit]
     puts "func eco: $name takes [llength $loads] new pins, given [llength $groups] buffers"
     foreach group $groups {
-      set x 0
-      set y 0
-      foreach load $group {
-        lassign [$load getAvgXY] found load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
-      set pins [lmap load $group {
-        get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
-      }]
-      set buffer_name eco_load_$load_buffers
-      insert_buffer -buffer_cell $fanout_cell -load_pins $pins \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $buffer_name -net_name eco_load_net_$load_buffers
-      set buffer ""
-      foreach other [[[lindex $group 0] getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set buffer [$other getInst]
-        }
-      }
-      if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
-        fail "no load buffer in front of [[[lindex $group 0] getInst] getName]"
-      }
-      place_cell $buffer [list $x $y]
+      buffer_group $group $fanout_cell eco_load_$load_buffers eco_load_net_$load_buffers
       incr load_buffers
     }
   }
@@ -1016,12 +984,7 @@ if {[info exists ::env(FUNC_ECO_HOLD_CHECK)] && $::env(FUNC_ECO_HOLD_CHECK)} {
       insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $buffer_name -net_name eco_$::env(ECO_MODE)_hold_net_$leftover
-      set buffer ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set buffer [$other getInst]
-        }
-      }
+      set buffer [net_driver [$iterm getNet]]
       if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
         fail "no hold buffer in front of $name"
       }
