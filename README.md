@@ -266,13 +266,13 @@ not run on that database.
   edge samples leaves the hold register unknown in a four-state simulation,
   and the first transfer waits without end there. `make check-four-state-slow`
   shows it on releases 1.2 and 1.3 and stays out of `make checks` as a listed
-  miss. Three fixes proposed for release 1.3 failed their reviews (R1 to R4
+  miss (`tb/pending`). Three fixes proposed for release 1.3 failed their reviews (R1 to R4
   and the third proposal's findings under E3 in `doc/design_review.rst`).
 - R5 is open: two minimum `presetn` pulses in quick succession can end the
   second hold on the answer to the first, and the core side then cuts the next
   transfer (10, 30 and 30 of 351 cases at `clk` 30, 50 and 100 ns). `make
   check-reset-pair` shows it on release 1.3 and stays out of `make checks` as
-  a listed miss. Release 1.2 has the same hold logic.
+  a listed miss (`tb/pending`). Release 1.2 has the same hold logic.
 - One mutant survives the bench in the `mutants` runs of releases 1.2 and 1.3 (a stuck-at-0
   on `command_kind[0]` in the compare that decodes a window write). The kernel
   bank samples that decode only with a window request, which only the window
@@ -371,6 +371,17 @@ below the makefile includes after r08 because it read the hand-off folder's
 name before it was set. Not run: the own checks on the base and release 1.2
 databases in r08 (r06's and r07's figures stand for them), and the views beyond
 six times the interface load or 40 ps of input slew.
+
+After r08: CI (`bash .ci/run`) passed from a clean clone of 6d4cdb8 with an empty
+HOME and only PATH, in 19 minutes at 8 threads. At 8c91ddf the ECO script's two
+copies of the group buffering became one procedure; the edited databases of
+releases 1.2 and 1.3 rebuilt with it are the same bytes as r08's, and the later
+stages were not run again. The two listed misses (E3 and R5) now stand in
+`tb/pending` as rows of the project's own; `signoff run
+signoff/ladysmith_lin_eco2.toml --release` with that file in place, on the
+development build's release 1.3 database (the same bytes as r08's through
+routing), still gave SIGNOFF PASS (30 checks; the lock not applicable there, as
+that clone lay away from the lock folder).
 
 ## Documents
 
