@@ -115,14 +115,15 @@ clean:
 include flow/eco.mk
 include flow/func_eco.mk
 include flow/func_eco2.mk
+include flow/func_eco3.mk
 include checks.mk
 
 # layout picture
 image: runs/ladysmith_lin_layout.png
 
 # The hand-off GDS is a link, and the picture reads the DEF that lies beside its target.
-runs/ladysmith_lin_layout.png: $(FUNC_ECO2_HANDOFF)/timing.txt flow/layout_image.py
-	klayout -zz -r flow/layout_image.py -rd gds=$(realpath $(FUNC_ECO2_HANDOFF)/6_final.gds) -rd image=$@ -rd width=800
+runs/ladysmith_lin_layout.png: $(FUNC_ECO3_HANDOFF)/timing.txt flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$(realpath $(FUNC_ECO3_HANDOFF)/6_final.gds) -rd image=$@ -rd width=800
 
 # continuous integration
 # The bench and the model run first because they take a minute; the flow then
@@ -133,51 +134,51 @@ CI_ONLY ?= lock,design,bench
 test-model:
 	python3 tests/test_model.py
 
-bench:
-	$(SIGNOFF) --only $(CI_ONLY) --out build/signoff_ci -j $(NUM_CORES)
+# The bench, coverage and mutants run on the hand-off's RTL, the frozen RTL with the
+# three patches, which make patches into a copy without any layout.
+bench: $(FUNC_ECO3_DESIGN)
+	$(SIGNOFF_ECO3) --only $(CI_ONLY) --out build/signoff_ci -j $(NUM_CORES)
 
 ci: test-model bench place check-floorplan check-floorplan-fault signoff-early check-four-state check-four-state-fault
 	$(MAKE) --no-print-directory check-vt checks-netlist CHECKS_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-scan CHECKS_NETLIST=$(CHECKS_DIR)/3_place.v
 
 # hand-off views
-# Every view comes from the hand-off database, which the second functional ECO links
-# in $(FUNC_ECO2_HANDOFF). GDS, netlist and SPEF are copied as they are, and the constraints as
+# Every view comes from the hand-off database, which the third functional ECO links
+# in $(FUNC_ECO3_HANDOFF). GDS, netlist and SPEF are copied as they are, and the constraints as
 # stand-alone copies, one a mode and corner; the LEF is written from the database
 # and the three Liberty views one corner a session, from the constraints without
 # the port driver.
 VIEWS = build/views
 
 .PHONY: views signoff
-views: func-eco func-eco2
+views: func-eco func-eco2 func-eco3
 	@mkdir -p $(VIEWS)
-	cp $(FUNC_ECO2_HANDOFF)/6_final.gds $(VIEWS)/ladysmith_lin.gds
-	cp $(FUNC_ECO2_HANDOFF)/6_final.v $(VIEWS)/ladysmith_lin.v
-	cp $(FUNC_ECO2_HANDOFF)/6_final.spef $(VIEWS)/ladysmith_lin.spef
+	cp $(FUNC_ECO3_HANDOFF)/6_final.gds $(VIEWS)/ladysmith_lin.gds
+	cp $(FUNC_ECO3_HANDOFF)/6_final.v $(VIEWS)/ladysmith_lin.v
+	cp $(FUNC_ECO3_HANDOFF)/6_final.spef $(VIEWS)/ladysmith_lin.spef
 	$(MAKE) --no-print-directory view-sdc
 	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(SDC_MODES),$(call sdc_copy,$(mode),$(corner)))) $(VIEWS)/
-	VIEW_DB=$(FUNC_ECO2_HANDOFF)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
+	VIEW_DB=$(FUNC_ECO3_HANDOFF)/6_final.odb VIEW_LEF=$(VIEWS)/ladysmith_lin.lef openroad -no_init -exit scripts/write_lef.tcl
 	$(MAKE) --no-print-directory check-views-write
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/ladysmith_lin_$$corner.lib $(VIEWS_DIR)/ladysmith_lin_$${corner}_early.lib $(VIEWS)/; done
 
-# full sign-off from a clean checkout: every stage, the timing ECO stage, both
+# full sign-off from a clean checkout: every stage, the timing ECO stage, the three
 # functional ECOs, the views, the command on the base database and on each ECO'd
-# one, and the own checks on the release 1.3 hand-off. The three command runs go side
-# by side, each at a third of the threads, with their output in a log each. The
+# one, and the own checks on the release 1.4 hand-off. The four command runs go side
+# by side, each at a quarter of the threads, with their output in a log each. The
 # record checks compare the figures with runs/signoff.csv.
 SIGNOFF_ECO = signoff run signoff/ladysmith_lin_eco.toml
 SIGNOFF_ECO2 = signoff run signoff/ladysmith_lin_eco2.toml
-THIRD_CORES = $(shell echo $$(( ($(NUM_CORES) + 2) / 3 )))
-all_signoff = status=0; \
-	$(SIGNOFF) -D work=$(WORK) --out build/signoff/$(1)ladysmith_lin -j $(THIRD_CORES) $(2) \
-		> build/signoff/$(1)ladysmith_lin.log 2>&1 & base=$$!; \
-	$(SIGNOFF_ECO) --out build/signoff/$(1)ladysmith_lin_eco -j $(THIRD_CORES) $(2) \
-		> build/signoff/$(1)ladysmith_lin_eco.log 2>&1 & eco=$$!; \
-	$(SIGNOFF_ECO2) --out build/signoff/$(1)ladysmith_lin_eco2 -j $(THIRD_CORES) $(2) \
-		> build/signoff/$(1)ladysmith_lin_eco2.log 2>&1 & eco2=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$eco2 || status=1; \
-	tail -n 3 build/signoff/$(1)ladysmith_lin.log build/signoff/$(1)ladysmith_lin_eco.log \
-		build/signoff/$(1)ladysmith_lin_eco2.log
+SIGNOFF_ECO3 = signoff run signoff/ladysmith_lin_eco3.toml
+SIGNOFF_CONFIGS = ladysmith_lin:SIGNOFF ladysmith_lin_eco:SIGNOFF_ECO ladysmith_lin_eco2:SIGNOFF_ECO2 ladysmith_lin_eco3:SIGNOFF_ECO3
+QUARTER_CORES = $(shell echo $$(( ($(NUM_CORES) + 3) / 4 )))
+all_signoff = status=0; pids=; \
+	$(foreach config,$(SIGNOFF_CONFIGS),$($(lastword $(subst :, ,$(config)))) \
+		$(if $(filter ladysmith_lin:%,$(config)),-D work=$(WORK)) --out build/signoff/$(1)$(firstword $(subst :, ,$(config))) \
+		-j $(QUARTER_CORES) $(2) > build/signoff/$(1)$(firstword $(subst :, ,$(config))).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 3 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(1)$(firstword $(subst :, ,$(config))).log)
 
 .PHONY: record release
 signoff: views
@@ -193,7 +194,8 @@ record: views
 	$(SIGNOFF) -D work=$(WORK) --out build/signoff/record -j $(NUM_CORES) --record
 	$(SIGNOFF_ECO) --out build/signoff/record_eco -j $(NUM_CORES) --record
 	$(SIGNOFF_ECO2) --out build/signoff/record_eco2 -j $(NUM_CORES) --record
+	$(SIGNOFF_ECO3) --out build/signoff/record_eco3 -j $(NUM_CORES) --record
 
-# the release bars on the three databases, after the full sign-off and own checks
+# the release bars on the four databases, after the full sign-off and own checks
 release: signoff
 	$(call all_signoff,release_,--release); exit $$status

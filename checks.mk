@@ -1,13 +1,13 @@
 # project checks beside sign-off
-# Each runs on the hand-off database by default, which the second functional ECO
-# links in $(FUNC_ECO2_HANDOFF), and the four-state simulation on the doubly patched
-# RTL. CHECKS_DB, CHECKS_NETLIST and CHECKS_SPEF point them at another stage,
+# Each runs on the hand-off database by default, which the third functional ECO
+# links in $(FUNC_ECO3_HANDOFF), and the simulations on the RTL with the three
+# patches. CHECKS_DB, CHECKS_NETLIST and CHECKS_SPEF point them at another stage,
 # and an empty CHECKS_SPEF gives an estimate from placement, which the scripts
 # report as such.
 CHECKS_DIR = build/checks
-CHECKS_DB ?= $(FUNC_ECO2_HANDOFF)/6_final.odb
-CHECKS_NETLIST ?= $(FUNC_ECO2_HANDOFF)/6_final.v
-CHECKS_SPEF ?= $(FUNC_ECO2_HANDOFF)/6_final.spef
+CHECKS_DB ?= $(FUNC_ECO3_HANDOFF)/6_final.odb
+CHECKS_NETLIST ?= $(FUNC_ECO3_HANDOFF)/6_final.v
+CHECKS_SPEF ?= $(FUNC_ECO3_HANDOFF)/6_final.spef
 OPENROAD = openroad -no_init -exit -threads 4
 
 # A failure demonstration passes only on the check's own verdict of failure; a

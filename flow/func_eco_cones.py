@@ -59,6 +59,21 @@ def main():
     gates = {}
     leaves = {}
 
+    # An inverter whose input comes from a gate stays in the cone as a gate of its own,
+    # since a gate cannot be read inverted.
+    def reads_gate(net, inverted):
+        if re.sub(r"\[\d+\]$", "", net) in ports or net not in driver:
+            return False
+        name, _ = driver[net]
+        master, pins = cells[name]
+        if is_register(master):
+            return False
+        if master.startswith("BUF"):
+            return reads_gate(pins["A"], inverted)
+        if master.startswith("INV"):
+            return reads_gate(pins["A"], not inverted)
+        return inverted
+
     # a gate output, or a register or port with a polarity; buffers pass their input
     # on and inverter pairs cancel
     def source(net, inverted=False):
@@ -77,7 +92,7 @@ def main():
             return ("register", name, polarity)
         if master.startswith("BUF"):
             return source(pins["A"], inverted)
-        if master.startswith("INV"):
+        if master.startswith("INV") and (inverted or not reads_gate(pins["A"], True)):
             return source(pins["A"], not inverted)
         if inverted:
             sys.exit(f"func_eco_cones: {name} ({master}) is read inverted")

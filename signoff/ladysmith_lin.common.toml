@@ -118,9 +118,4 @@ reason = "a chain that ends on a pclk flop reaches scan_out, which is read only 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_control.cal_tag", "u_apb_control.cal_target", "u_apb_control.phasor", "u_apb_control.command_kind", "u_apb_control.command_operand", "u_apb_control.window_data"]
-reason = "configuration and command operands, held stable by the APB side while their request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_kernel_bank.window_read_data", "u_calibration.u_capture.capture_read_data", "u_apb_control.u_command_responder.response_error", "u_apb_control.u_calibration_responder.response_error", "u_apb_control.u_calibration_responder.response_wrote", "u_apb_control.u_calibration_responder.response_aborted", "u_apb_control.u_calibration_responder.response_short_burst", "u_apb_control.u_calibration_responder.response_term_error", "u_apb_control.u_calibration_responder.response_cycles"]
-reason = "responses, held stable by the core side while its acknowledge is high"
+reason = "configuration and command operands, held stable by the APB side while their request is high; an apb reset clears CAL_TARGET, CAL_TAG and the phasor table at the edge that drops the calibration request, and the core side, which took target and tag at the start, ends the calibration on the first clk cycle of that reset"

@@ -16,6 +16,11 @@ scheme = "synchroniser"
 from = ["u_apb_control.apb_reset_hold", "u_apb_control.core_reset_q", "u_apb_control.apb_reset_core"]
 reason = "each domain's timed reset, synchronized into the other domain as a level, and the core side's copy of the apb reset synchronized back as its answer"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_kernel_bank.window_read_data", "u_calibration.u_capture.capture_read_data", "u_apb_control.u_command_responder.response_error", "u_apb_control.u_calibration_responder.response_error", "u_apb_control.u_calibration_responder.response_wrote", "u_apb_control.u_calibration_responder.response_aborted", "u_apb_control.u_calibration_responder.response_short_burst", "u_apb_control.u_calibration_responder.response_term_error", "u_apb_control.u_calibration_responder.response_cycles"]
+reason = "responses, held stable by the core side while its acknowledge is high; a core reset in the first clk cycles after the acknowledge rises can change response_error while the APB side can still take it, which release 1.4 mends"
+
 [frozen]
 start = "build/ladysmith_lin/handoff/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
