@@ -15,12 +15,13 @@ OPENROAD = openroad -no_init -exit -threads 4
 EXPECT_FAIL = scripts/expect_fail.sh
 
 .PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-reset-sweep check-reset-pair check-route-confirm \
+	check-response-hold check-response-hold-fault \
 	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault check-abutment check-abutment-fault check-abutment-m8-fault
 
 checks: check-scan check-four-state check-reset-sweep check-vt check-clock check-views check-pair check-sdc check-abutment check-route-confirm
 checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault check-views-fault check-pair-fault \
-	check-sdc-fault check-abutment-fault check-abutment-m8-fault
+	check-sdc-fault check-abutment-fault check-abutment-m8-fault check-response-hold-fault
 
 # No check depends on a database as a make target, so a check never starts a
 # stage of the flow. A missing database or netlist fails the check instead.
@@ -122,6 +123,47 @@ check-reset-pair: $(RESET_PAIR_DIR)/reset_pair.vvp
 	@status=0; for run in $(RESET_PAIR_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
 		line=$$(grep '^reset pair:' $(RESET_PAIR_DIR)/run_$${clock}_$${kind}.log); echo "$${line:-reset pair: no verdict, clk $$clock kind $$kind}"; \
 		echo "$$line" | grep -q ' 0 taken up with CORE_RESET clear' || status=1; done; exit $$status
+
+# responses held through a core reset
+# rst_n falls 0 to 30 ns after the acknowledge rises, in 50 ps steps, and stays low for
+# 50 ns, at the nominal clocks, for a window read (kind 0), a capture read (kind 1) and
+# the end of a calibration, made by a short burst (kind 2). Every response bit that the
+# apb side takes must equal its value when the acknowledge rose, and the transfer must
+# end with PSLVERR or with the right data. In release 1.3 the responder's reset sets
+# response_error under the acknowledge, so that release must fail.
+# Icarus needs 1.5 to 2.6 s a case on the whole block, so this bench is built with
+# Verilator, which runs all 601 cases of a kind in under a second and gives the same
+# lines as Icarus on the cases compared.
+RESPONSE_HOLD_DIR = $(CHECKS_DIR)/response_hold
+RESPONSE_HOLD_KINDS = 0 1 2
+RESPONSE_HOLD_FILES = $(wildcard sim/*.sv) tests/scan/icg_model.sv tests/review/response_hold_tb.sv
+
+response_hold_build = @mkdir -p $(@D); verilator --binary --timing -j 3 -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY \
+	--top-module response_hold_tb -Mdir $(@D) -o response_hold $(1) $(RESPONSE_HOLD_FILES) > $(@D)/verilator.log 2>&1 || \
+	{ tail -n 20 $(@D)/verilator.log; exit 1; }
+
+response_hold_run = for kind in $(RESPONSE_HOLD_KINDS); do \
+	{ timeout 120 $(1) +kind=$$kind > $(2)/run_$$kind.log 2>&1; echo $$? > $(2)/run_$$kind.status; } & done; wait; \
+	failed=0; missing=0; for kind in $(RESPONSE_HOLD_KINDS); do line=$$(grep "^response hold:" $(2)/run_$$kind.log); \
+	echo "$${line:-response hold: kind $$kind: no verdict}"; \
+	if ! echo "$$line" | grep -q " of [0-9]* cases failed" || [ "$$(cat $(2)/run_$$kind.status)" != 0 ]; then missing=$$((missing + 1)); \
+	elif ! echo "$$line" | grep -q ": 0 of [0-9]* cases failed"; then failed=$$((failed + 1)); fi; done; \
+	[ $$missing -eq 0 ] && echo "response hold: $$failed of $(words $(RESPONSE_HOLD_KINDS)) kinds failed"; \
+	[ $$missing -eq 0 ] && [ $$failed -eq 0 ]
+
+$(RESPONSE_HOLD_DIR)/release_1_4/response_hold: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) $(RESPONSE_HOLD_FILES)
+	$(call response_hold_build,$(FUNC_ECO3_RTL))
+
+$(RESPONSE_HOLD_DIR)/release_1_3/response_hold: $(FUNC_ECO2_SRC)/.patched $(FUNC_ECO2_RTL) $(RESPONSE_HOLD_FILES)
+	$(call response_hold_build,$(FUNC_ECO2_RTL))
+
+check-response-hold: $(RESPONSE_HOLD_DIR)/release_1_4/response_hold
+	@$(call response_hold_run,$<,$(<D))
+
+# every kind must fail on release 1.3
+check-response-hold-fault: $(RESPONSE_HOLD_DIR)/release_1_3/response_hold
+	@$(EXPECT_FAIL) $(RESPONSE_HOLD_DIR)/release_1_3/check.log '^response hold: 3 of 3 kinds failed' "response hold on release 1.3" -- \
+		sh -c '$(call response_hold_run,$<,$(<D))'
 
 # threshold mix
 check-vt:
