@@ -139,7 +139,8 @@ test-model:
 bench: $(FUNC_ECO3_DESIGN)
 	$(SIGNOFF_ECO3) --only $(CI_ONLY) --out build/signoff_ci -j $(NUM_CORES)
 
-ci: test-model bench place check-floorplan check-floorplan-fault signoff-early check-four-state check-four-state-fault
+ci: test-model bench place check-floorplan check-floorplan-fault signoff-early check-four-state check-four-state-fault \
+	check-response-hold check-response-hold-fault
 	$(MAKE) --no-print-directory check-vt checks-netlist CHECKS_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-scan CHECKS_NETLIST=$(CHECKS_DIR)/3_place.v
 

@@ -19,7 +19,7 @@ EXPECT_FAIL = scripts/expect_fail.sh
 	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault check-abutment check-abutment-fault check-abutment-m8-fault
 
-checks: check-scan check-four-state check-reset-sweep check-vt check-clock check-views check-pair check-sdc check-abutment check-route-confirm
+checks: check-scan check-four-state check-reset-sweep check-response-hold check-vt check-clock check-views check-pair check-sdc check-abutment check-route-confirm
 checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault check-views-fault check-pair-fault \
 	check-sdc-fault check-abutment-fault check-abutment-m8-fault check-response-hold-fault
 

@@ -503,8 +503,9 @@ Handshakes
 ~~~~~~~~~~
 
 Two four-phase request and acknowledge pairs cross between the domains, each
-through two-flop synchronizers, with the request's operands and the response's
-data held stable while the pair is high:
+through two-flop synchronizers. The request's operands are held stable while the
+request is high, and the response's data from the rise of the acknowledge until
+the request falls, through a reset of either domain too:
 
 * the command handshake carries tap loads, window reads and writes, capture
   reads and aborts, and each APB transfer that starts one waits (PREADY low)
@@ -516,10 +517,14 @@ The APB side raises a new request only when its own previous request and the
 acknowledge it sees are both low, so a handshake always closes before the next
 opens, whatever the ratio of the two clocks. After
 any reset the core side does not execute a request until it has seen that
-request low once. A request that is still high from before the reset is
-acknowledged with an error and is not executed. This drops every request that a
-reset interrupts, however short the reset, and it never leaves a request without
-an answer.
+request low once. A request that is still high from before the reset and has no
+answer yet is acknowledged with an error and is not executed. This drops every
+request that a reset interrupts, however short the reset, and it never leaves a
+request without an answer. An answer already given stands through the reset
+until its request falls: the responder keeps its state, acknowledge and
+response, since the APB side sees the reset two ``pclk`` edges late and can still
+take that answer. Release 1.4 makes this change as a functional ECO (see
+`Functional ECO`_), and earlier releases reset the responder at once.
 
 Resets
 ~~~~~~

@@ -45,4 +45,4 @@ max = 0
 name = "release_1_3_responders"
 build = "make build/ladysmith_lin_eco2/src/.patched build/ladysmith_lin_eco3/src/.patched && cp build/ladysmith_lin_eco2/src/rtl/command_responder.sv build/ladysmith_lin_eco2/src/rtl/calibration_responder.sv build/ladysmith_lin_eco3/src/rtl/"
 command = "make check-response-hold"
-says = "cases failed"
+says = "response hold: 3 of 3 kinds failed"
