@@ -210,9 +210,10 @@ time.
    * - E4
      - The first access after ``presetn`` rises waits longer than the interface
        stated, since the APB side now waits for the core side to take the reset
-       (in the final form a register read waits 5 ``pclk`` cycles at the nominal
-       clocks and up to 58 at ``clk`` 100 ns, a KERNEL_SELECT write ends 12 and
-       up to 142 ``pclk`` edges after the reset).
+       (in the final form a register read takes five or six wait states at the
+       nominal clocks and ends within three ``clk`` and eight ``pclk`` cycles
+       after ``presetn`` rises, a KERNEL_SELECT write ends 12 and up to 142
+       ``pclk`` edges after the reset).
      - low
      - The interface states the wait.
      - ``reset_ratio``

@@ -174,6 +174,13 @@ global-route database of the base run, with parasitics estimated from placement
 The APB inputs have the largest term because their paths into the ``pclk``
 registers are long, which their 4 ns budgets allow.
 
+The timing views of both SRAMs are typical only (TT, 0.7 V, a constant 218 ps
+access), and they are used at SS and FF with a 10% derate on the macros
+(``constraints/ladysmith_lin.sdc``, SRAM derate, and ``flow/config.mk``). The SS
+and FF slack of the paths through the six SRAMs is therefore an estimate. These
+are the paths into the capture read registers and the kernel bank's shadow entry,
+and hold at the SRAM pins.
+
 ``make check-pair`` joins two instances through the views at SS and FF, with
 ``east_data`` of the west instance on ``west_data`` of the east instance, and
 checks the chain as sign-off checks the block: the derate above on every arc,

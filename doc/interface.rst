@@ -123,10 +123,10 @@ Stream timing
 
 A word on ``south_data`` that is captured at edge ``t`` appears on
 ``east_data`` after edge ``t + 2`` and, corrected, on ``north_data`` after edge
-``t + 11``. Both outputs read zero during a core reset and until the first word
-captured after the reset reaches them. The neighbor word that arrives on
-``west_data`` is captured at edge ``t + 3`` and belongs to the same sample
-indices as the own word captured at ``t``.
+``t + 11``. Both outputs read zero from the fourth rising ``clk`` edge after
+``rst_n`` falls until the first word captured after the reset reaches them. The
+neighbor word that arrives on ``west_data`` is captured at edge ``t + 3`` and
+belongs to the same sample indices as the own word captured at ``t``.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +164,12 @@ APB transfers
 -------------
 
 The APB interface follows APB3. A register without core access completes in its
-access phase with no wait state. A transfer that needs the core (a tap load, a
-window access, a capture read, an abort) holds ``apb_pready`` low until the
-core's acknowledge has passed back through the synchronizers, which takes about
-four to six ``pclk`` cycles. ``apb_pslverr`` is valid with ``apb_pready``.
+access phase with no wait state. A ``CONTROL.ARM`` write takes one wait state,
+and more while the previous calibration's handshake is still closing. A transfer
+that needs the core (a tap load, a window access, a capture read, an abort) holds
+``apb_pready`` low until the core's acknowledge has passed back through the
+synchronizers, which takes about four to six ``pclk`` cycles. ``apb_pslverr`` is
+valid with ``apb_pready``.
 
 Any access to an unmapped or misaligned address, a write to a read-only register
 and a read of a write-only register end with PSLVERR and have no effect; such a
@@ -278,8 +280,8 @@ Unused bits read as zero and are ignored on writes.
      - the last calibration saw the burst end before 1,024 words
    * - 6:4
      - TERM_ERROR
-     - divisor-floor flags of the square, cube and cross terms of the last
-       calibration that reached the solve
+     - divisor-floor flags of the square (bit 4), cube (bit 5) and cross (bit 6)
+       terms, set only with DONE
    * - 8
      - CORE_RESET
      - the core domain is in reset
@@ -334,9 +336,10 @@ Commands
      - opens the calibration handshake; BUSY is set in the same transfer
    * - ``CONTROL.ABORT``
      - any time
-     - when BUSY, the core ends the calibration without a kernel write, and the
-       transfer ends once the calibration has ended, so BUSY reads 0 and
-       ABORTED 1 right after it; otherwise no effect
+     - when BUSY, the core ends the calibration, and the transfer ends once the
+       calibration has ended. BUSY then reads 0 and ABORTED 1 with no kernel
+       write, or DONE 1 with the entry written if the kernel write came first.
+       Otherwise it has no effect and takes no wait state
    * - ``KERNEL_SELECT``
      - not CORE_RESET
      - stores the entry and loads its taps; the transfer ends after the taps
@@ -384,8 +387,12 @@ Requests that meet
    * - configuration write while BUSY
      - refused with PSLVERR; the value is unchanged
    * - core reset during a core access
-     - the transfer ends with PSLVERR; the access took effect only if the core
-       completed it before the reset, so software repeats it
+     - the transfer ends with PSLVERR, unless the core completed the access and
+       the APB side took its answer before seeing CORE_RESET and before the
+       fifth ``clk`` edge after ``rst_n`` falls (at that edge the reset sets the
+       answer's error bit), when it ends normally. The access took effect only
+       if the core completed it before the reset, so software repeats it after
+       PSLVERR
    * - APB reset during a core access
      - the request is dropped unless the core side executes it before the reset
        reaches that side (up to three ``clk`` cycles after the reset reaches the
@@ -394,14 +401,11 @@ Requests that meet
        side has been through the reset (release 1.2; release 1.1 could miss a
        reset shorter than a ``clk`` cycle, see the specification)
    * - two APB resets in quick succession
-     - a second ``presetn`` pulse that comes while the core side's answer to
-       the first is still high can end its hold on that answer, and the core
-       side then takes it up after the first transfer has started, which ends
-       with PSLVERR (or an ARM is reported ABORTED). Seen with the second pulse
-       92 to 110 ns after the first at ``clk`` 30 ns, 126 to 194 ns at 50 ns and
-       360 to 478 ns at 100 ns (review finding R5, open in releases 1.2 and
-       1.3). Every failing case in those runs lay within five ``clk`` cycles
-       after the first pulse, but no safe spacing has been derived
+     - with each pulse at least its minimum (specification, Resets), the hold of
+       the second ends only on the core side's answer to that pulse, so the
+       first transfer after the second pulse waits until the core side has been
+       through it and is then served. Shorter pulses are outside the
+       specification
    * - core reset during a calibration
      - the calibration ends without a kernel write; BUSY clears and ABORTED is
        set
@@ -413,24 +417,26 @@ Requests that meet
        tag (release 1.3; release 1.2 and earlier wrote it to entry 0 with tag
        0). The APB registers reset, and DONE is not reported either way
    * - power-up
-     - both resets asserted, each for at least its minimum; with ``presetn`` at
-       its minimum and ``clk`` at 100 ns, a pulse that no ``clk`` edge samples
-       can leave the reset hold unknown in a four-state simulation, and the first
-       transfer then waits without end there (review finding E3, open in release
-       1.3); in silicon the hold settles to a value and the reset completes
+     - both resets asserted, each for at least its minimum, with both clocks
+       running. The first transfer after ``presetn`` rises waits until the core
+       side has been through the reset and is then served. A shorter
+       ``presetn`` pulse is outside the specification
    * - first APB access after ``presetn`` rises
      - waits with PREADY low until the core side has been through the reset,
-       then is served normally: five wait states for a register read at the
-       nominal clocks, 8 at ``clk`` 10 ns and up to 58 at ``clk`` 100 ns, and a
-       command such as a tap load then waits for its own answer (release 1.2;
-       release 1.1 waited two to three ``pclk`` cycles)
+       then is served normally. A register read started in the first ``pclk``
+       cycle after the rise takes five or six wait states at the nominal clocks
+       and ends within three ``clk`` and eight ``pclk`` cycles after ``presetn``
+       rises at any clock ratio. A command such as a tap load then waits for its
+       own answer (release 1.2; release 1.1 waited two to three ``pclk``
+       cycles)
    * - first core access after ``rst_n`` rises
      - refused with PSLVERR while ``STATUS.CORE_RESET`` still reads 1, served
        normally once it reads 0. CORE_RESET follows ``rst_n`` by up to three
-       ``clk`` and three ``pclk`` cycles on both edges: it falls 19 to 20 ns after
-       ``rst_n`` rises at the nominal clocks and up to 270 ns after at ``clk``
-       100 ns, where it also rises only after ``rst_n`` has risen, so software
-       waits that long before it polls
+       ``clk`` and three ``pclk`` cycles on both edges, so at ``clk`` 100 ns it
+       rises only after a minimum pulse has ended. It falls within three ``clk``
+       and three ``pclk`` cycles after ``rst_n`` rises (32.5 ns at the nominal
+       clocks, 330 ns at ``clk`` 100 ns), so software waits that long before it
+       polls
    * - first stream word after ``rst_n`` rises
      - the word captured at the fourth rising edge of ``clk`` after ``rst_n``
        rises (two synchronizer stages and the unit's reset register) starts the

@@ -204,8 +204,11 @@ Capture starts at the first word whose burst flag (stage 4) is set while the
 calibration is armed, and writes 1,024 consecutive words, one per cycle, 2,048
 samples of each stream. Word ``w`` (0 to 1023) is written to capture memory
 ``w[9:8]`` at address ``w[7:0]``. If the burst flag of any of these words is
-clear, the burst was short: the calibration ends at that word with the
-SHORT_BURST error and writes no kernel entry. Burst words after the 1,024th are ignored.
+clear, the burst was short. The word whose flag is clear is not written, and the
+calibration ends there with the SHORT_BURST error and writes no kernel entry.
+Burst words after the 1,024th are ignored. When the burst is already running at
+ARM, the first captured word is free among the words whose stage 4 falls between
+the start of the ARM transfer and six ``clk`` cycles after its end.
 
 The capture memories are written only during capture and read only by the
 passes, or over APB while the engine is idle.
@@ -534,7 +537,11 @@ reset. ``rst_n`` is synchronized into ``clk`` and ``presetn`` into ``pclk`` by t
 flops on assertion and release, and each synchronized reset is distributed as a
 timed signal, registered once more in each unit. Both clocks must run during
 reset, and at power-up both resets are asserted, each for at least its minimum
-below. ``presetn`` must be held low for at least four ``pclk`` cycles. ``rst_n``
+below. ``presetn`` must be held low for at least four ``pclk`` cycles and at least
+four ``clk`` cycles plus three ``pclk`` cycles, whichever is longer, at power-up as
+well, so that the core side's answer to the pulse has crossed back before the APB
+side's hold of the reset can fall. At ``pclk`` 10 ns this is 40 ns at the nominal
+``clk``, 150 ns at ``clk`` 30 ns and 430 ns at ``clk`` 100 ns. ``rst_n``
 must be held low for at least four ``pclk`` cycles and at least two ``clk``
 cycles, whichever is longer, so that the core samples it and the APB side sees
 every core reset in ``STATUS.CORE_RESET``.

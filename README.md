@@ -47,9 +47,9 @@ figures (Release 1.2).
 
 | Target | Limit | Measured (r06, `make release` at bfd8121) | Source | State |
 | --- | --- | --- | --- | --- |
-| setup at SS, func | 0 ps | +45.7 ps | sign-off `slack`, equal to the ECO stage's timing | met |
-| hold, func (SS, TT, FF) | 0 ps | +36.5, +23.2, +14.9 ps | sign-off `slack`, equal to the ECO stage's timing | met |
-| hold, shift (SS, TT, FF) | 0 ps, 5 ps aimed | +36.5, +23.2, +14.9 ps | sign-off `slack`, equal to the ECO stage's timing | met |
+| setup at SS, func | 0 ps | +45.7 ps (an estimate on paths through the SRAMs) | sign-off `slack`, equal to the ECO stage's timing | met |
+| hold, func (SS, TT, FF) | 0 ps | +36.5, +23.2, +14.9 ps (estimates at SS and FF on paths through the SRAMs) | sign-off `slack`, equal to the ECO stage's timing | met |
+| hold, shift (SS, TT, FF) | 0 ps, 5 ps aimed | +36.5, +23.2, +14.9 ps (estimates at SS and FF on paths through the SRAMs) | sign-off `slack`, equal to the ECO stage's timing | met |
 | `scan_en` in shift, 4 ns budget | 0 ps | timed from the port; shift setup +1,682.3 ps at SS | sign-off `slack` | met |
 | clock insertion and skew at SS | 350 ps, 80 ps | 282.3 ps, 47.9 ps | `make check-clock` | met |
 | clock slew at TT | 60 ps (54 ps aimed) | 19.1 ps | sign-off `clocks` | met |
@@ -67,6 +67,13 @@ figures (Release 1.2).
 | abutted pair with 5% derate | 0 ps | SS 439.1 / 191.1 ps, FF 609.7 / 92.1 ps (setup / hold) | `make check-pair` | met |
 | stand-alone constraints | equal slack | 0.000 ps on 449 (func) and 454 (shift) port checks a corner | `make check-sdc` | met |
 | abutment geometry from the LEF | | outline, pair contact, notch, pin sides, 32 chain pin pairs, M9 straps | `make check-abutment` | met |
+
+The timing views of both SRAMs are typical only (TT, 0.7 V, a constant 218 ps
+access), and they are used at SS and FF with a 10% derate
+(`constraints/ladysmith_lin.sdc`, SRAM derate, and `flow/config.mk`). The SS and
+FF slack of the paths through the six SRAMs (into the capture read registers and
+the kernel bank's shadow entry, and hold at the SRAM pins) is therefore an
+estimate, in this table and in the release tables below.
 
 The flow now keeps shift hold across detailed routing. On r05 the paths from
 `clk` to `pclk` lost 17.7 ps of hold at FF between global and detailed routing
