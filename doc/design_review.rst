@@ -211,7 +211,7 @@ time.
      - The first access after ``presetn`` rises waits longer than the interface
        stated, since the APB side now waits for the core side to take the reset
        (in the final form a register read takes five or six wait states at the
-       nominal clocks and ends within three ``clk`` and eight ``pclk`` cycles
+       nominal clocks and ends within four ``clk`` and nine ``pclk`` cycles
        after ``presetn`` rises, a KERNEL_SELECT write ends 12 and up to 142
        ``pclk`` edges after the reset).
      - low

@@ -388,11 +388,11 @@ Requests that meet
      - refused with PSLVERR; the value is unchanged
    * - core reset during a core access
      - the transfer ends with PSLVERR, unless the core completed the access and
-       the APB side took its answer before seeing CORE_RESET and before the
-       fifth ``clk`` edge after ``rst_n`` falls (at that edge the reset sets the
-       answer's error bit), when it ends normally. The access took effect only
-       if the core completed it before the reset, so software repeats it after
-       PSLVERR
+       its answer reached the APB side first, when it ends normally. The access
+       took effect only if the core completed it before the reset, so software
+       repeats it after PSLVERR (release 1.4; in earlier releases the reset set
+       the answer's error bit from the fifth ``clk`` edge after ``rst_n`` fell,
+       while the APB side could still take it)
    * - APB reset during a core access
      - the request is dropped unless the core side executes it before the reset
        reaches that side (up to three ``clk`` cycles after the reset reaches the
@@ -425,8 +425,9 @@ Requests that meet
      - waits with PREADY low until the core side has been through the reset,
        then is served normally. A register read started in the first ``pclk``
        cycle after the rise takes five or six wait states at the nominal clocks
-       and ends within three ``clk`` and eight ``pclk`` cycles after ``presetn``
-       rises at any clock ratio. A command such as a tap load then waits for its
+       and ends within four ``clk`` and nine ``pclk`` cycles after ``presetn``
+       rises at any clock ratio, one cycle in each domain more than the register
+       path takes, for a synchronizer that resolves an edge late. A command such as a tap load then waits for its
        own answer (release 1.2; release 1.1 waited two to three ``pclk``
        cycles)
    * - first core access after ``rst_n`` rises
