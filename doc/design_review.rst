@@ -312,3 +312,40 @@ bench of two APB resets (``tests/review/reset_pair_tb.sv``).
      - ``make check-reset-pair``, which fails on release 1.3 and stays out of
        ``make checks`` as a listed miss
 
+Faults found in release 1.3
+---------------------------
+
+Two faults at the domain boundary of ``apb_control`` were shown on release 1.3
+by simulation of the whole block after its release. H1 needed an RTL change,
+which release 1.4 makes as a functional ECO. The other is E3 and R5 above, which
+the ``presetn`` minimum of release 1.4 (specification, Resets) closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A core reset whose ``rst_n`` falls in the first 21 ns after a command
+       or calibration acknowledge rises resets the responder, which then sets
+       ``response_error`` while the APB side, which still sees the acknowledge
+       high and not yet the reset, can take the answer. The bit changes as it
+       is sampled. With zero delays the read ends with PSLVERR, but a path
+       difference inside the crossing bound or a metastable flop lets a window
+       read end without PSLVERR and with stale WINDOW_DATA, or leaves STATUS
+       with DONE and ABORTED both set. Release 1.3 takes a changed bit at 368,
+       366 and 334 of 601 offsets (window read, capture read, end of a
+       calibration).
+     - high
+     - Release 1.4: a responder in reset keeps an answer already given (state,
+       acknowledge and response) until its request falls, and answers a request
+       without an answer with an error as before.
+     - ``make check-response-hold`` (0 of 601 offsets in each kind on release
+       1.4); the sign-off fault ``release_1_3_responders`` and ``make
+       check-response-hold-fault`` put release 1.3's responders back and see it
+       fail
+

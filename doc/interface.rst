@@ -335,7 +335,7 @@ Commands
      - not BUSY, not CORE_RESET
      - opens the calibration handshake; BUSY is set in the same transfer
    * - ``CONTROL.ABORT``
-     - any time
+     - not both BUSY and CORE_RESET
      - when BUSY, the core ends the calibration, and the transfer ends once the
        calibration has ended. BUSY then reads 0 and ABORTED 1 with no kernel
        write, or DONE 1 with the entry written if the kernel write came first.
