@@ -14,7 +14,7 @@ OPENROAD = openroad -no_init -exit -threads 4
 # pass, a crash or a run without that verdict line fails it.
 EXPECT_FAIL = scripts/expect_fail.sh
 
-.PHONY: checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-reset-sweep check-reset-pair check-route-confirm \
+.PHONY: shift-crossing checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-reset-sweep check-reset-pair check-route-confirm \
 	check-response-hold check-response-hold-fault \
 	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault check-abutment check-abutment-fault check-abutment-m8-fault
@@ -164,6 +164,19 @@ check-response-hold: $(RESPONSE_HOLD_DIR)/release_1_4/response_hold
 check-response-hold-fault: $(RESPONSE_HOLD_DIR)/release_1_3/response_hold
 	@$(EXPECT_FAIL) $(RESPONSE_HOLD_DIR)/release_1_3/check.log '^response hold: 3 of 3 kinds failed' "response hold on release 1.3" -- \
 		sh -c '$(call response_hold_run,$<,$(<D))'
+
+# shift-mode clock crossings
+# The worst hold slack in each direction between clk and pclk at each corner, on the
+# hand-off database and its extraction, which the interface gives as the spread of
+# the two clock pins that the chip may allow in shift mode.
+SHIFT_CROSSING_CORNERS = SS TT FF
+shift-crossing:
+	@mkdir -p $(CHECKS_DIR)/shift_crossing
+	@status=0; for corner in $(SHIFT_CROSSING_CORNERS); do \
+		CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=$$corner $(OPENROAD) scripts/shift_crossing.tcl \
+			> $(CHECKS_DIR)/shift_crossing/$$corner.log 2>&1 || status=1; \
+		grep '^shift crossing' $(CHECKS_DIR)/shift_crossing/$$corner.log || { echo "shift crossing $$corner: no figure"; status=1; }; \
+	done; exit $$status
 
 # threshold mix
 check-vt:
