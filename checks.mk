@@ -14,14 +14,15 @@ OPENROAD = openroad -no_init -exit -threads 4
 # pass, a crash or a run without that verdict line fails it.
 EXPECT_FAIL = scripts/expect_fail.sh
 
-.PHONY: shift-crossing checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-slow check-four-state-fault check-reset-sweep check-reset-pair check-route-confirm \
-	check-response-hold check-response-hold-fault \
+.PHONY: shift-crossing checks checks-fault checks-netlist check-views-write check-scan check-scan-fault check-four-state check-four-state-short \
+	check-four-state-fault check-reset-sweep check-reset-pair check-reset-pair-fault check-route-confirm check-response-hold check-response-hold-fault \
 	check-views check-views-fault check-pair check-pair-fault \
 	check-vt check-vt-fault check-clock check-clock-fault check-abutment check-abutment-fault check-abutment-m8-fault
 
-checks: check-scan check-four-state check-reset-sweep check-response-hold check-vt check-clock check-views check-pair check-sdc check-abutment check-route-confirm
-checks-fault: check-scan-fault check-four-state-fault check-vt-fault check-clock-fault check-views-fault check-pair-fault \
-	check-sdc-fault check-abutment-fault check-abutment-m8-fault check-response-hold-fault
+checks: check-scan check-four-state check-reset-sweep check-reset-pair check-response-hold check-vt check-clock check-views check-pair check-sdc \
+	check-abutment check-route-confirm
+checks-fault: check-scan-fault check-four-state-fault check-four-state-short check-reset-pair-fault check-response-hold-fault check-vt-fault \
+	check-clock-fault check-views-fault check-pair-fault check-sdc-fault check-abutment-fault check-abutment-m8-fault
 
 # No check depends on a database as a make target, so a check never starts a
 # stage of the flow. A missing database or netlist fails the check instead.
@@ -55,27 +56,39 @@ check-scan-fault:
 		python3 scripts/scan_shift.py $(CHECKS_DIR)/scan_fault/netlist.v --work $(CHECKS_DIR)/scan_fault
 
 # four-state reset
-# Both resets at their minimum, at the nominal clocks and with clk near pclk (11 ns).
-# With clk at 100 ns a minimum presetn pulse that no clk edge samples leaves the hold
-# of the apb reset unknown (review finding E3, open), so that run fails and stays out
-# of the check as a listed miss (check-four-state-slow).
+# Both resets at power-up, at the nominal clocks, with clk near pclk (11 ns) and with
+# clk at 30, 50 and 100 ns. presetn is at its minimum in every run, and rst_n at its
+# minimum except in the nominal run (the bench's 100 ns). The bench also requires the
+# reset hand-over registers of apb_control to be known once both resets have ended.
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
-FOUR_STATE_FILES = $(FUNC_ECO2_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv tests/four_state/four_state_tb.sv
-FOUR_STATE_RUNS = nominal:+presetn_ns=40 near:+clk_period_ns=11/+presetn_ns=40/+rst_n_ns=40
+FOUR_STATE_FILES = $(FUNC_ECO3_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv tests/four_state/four_state_tb.sv
+FOUR_STATE_RUNS = nominal:+presetn_ns=40 near:+clk_period_ns=11/+presetn_ns=74/+rst_n_ns=40 \
+	clk30:+clk_period_ns=30/+presetn_ns=150/+rst_n_ns=60 clk50:+clk_period_ns=50/+presetn_ns=230/+rst_n_ns=100 \
+	clk100:+clk_period_ns=100/+presetn_ns=430/+rst_n_ns=200
 four_state_run = @status=0; for run in $(1); do name=$$(echo $$run | cut -d: -f1); \
 	timeout 120 vvp -n $(FOUR_STATE_DIR)/four_state.vvp $$(echo $$run | cut -d: -f2- | tr / ' ') > $(FOUR_STATE_DIR)/$$name.log; \
 	code=$$?; echo "$$name: $$(grep '^four state:' $(FOUR_STATE_DIR)/$$name.log)"; \
 	test $$code -eq 0 && grep -q '^four state: PASS' $(FOUR_STATE_DIR)/$$name.log || status=1; done; exit $$status
 
-$(FOUR_STATE_DIR)/four_state.vvp: $(FUNC_ECO2_SRC)/.patched $(FOUR_STATE_FILES)
+$(FOUR_STATE_DIR)/four_state.vvp: $(FUNC_ECO3_SRC)/.patched $(FOUR_STATE_FILES)
 	@mkdir -p $(@D)
 	iverilog -g2012 -s four_state_tb -o $@ $(FOUR_STATE_FILES) 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
 
 check-four-state: $(FOUR_STATE_DIR)/four_state.vvp
 	$(call four_state_run,$(FOUR_STATE_RUNS))
 
-check-four-state-slow: $(FOUR_STATE_DIR)/four_state.vvp
-	$(call four_state_run,slow:+clk_period_ns=100/+presetn_ns=40/+rst_n_ns=200)
+# A 40 ns presetn pulse at clk 30, 50 and 100 ns lets the hold meet the core side's
+# answer while it is still unknown from power-up (review finding E3), so each run must
+# fail on a hand-over register left unknown after the resets.
+FOUR_STATE_SHORT_RUNS = short30:+clk_period_ns=30/+rst_n_ns=60 short50:+clk_period_ns=50/+rst_n_ns=100 \
+	short100:+clk_period_ns=100/+rst_n_ns=200
+
+check-four-state-short: $(FOUR_STATE_DIR)/four_state.vvp
+	@status=0; for run in $(FOUR_STATE_SHORT_RUNS); do name=$$(echo $$run | cut -d: -f1); \
+		$(EXPECT_FAIL) $(FOUR_STATE_DIR)/$$name.log '^four state: FAIL, .* [1-9][0-9]* of [0-9]+ registers unknown' \
+			"four-state check, presetn 40 ns ($$name)" -- \
+			timeout 120 vvp -n $< $$(echo $$run | cut -d: -f2- | tr / ' ') +presetn_ns=40 +below_minimum || status=1; \
+	done; exit $$status
 
 # Without either reset the registers stay unknown, so the check must fail.
 check-four-state-fault: $(FOUR_STATE_DIR)/four_state.vvp
@@ -83,46 +96,58 @@ check-four-state-fault: $(FOUR_STATE_DIR)/four_state.vvp
 		timeout 120 vvp -n $< +no_reset
 
 # reset at the end of a core reset
-# A minimum presetn pulse swept in 2 ns steps over the end of a 300 ns core reset,
-# with a KERNEL_SELECT write (kind 0) or an ARM (kind 1) in the first cycle after it,
-# at clk 30, 50 and 100 ns. A transfer that ends with PSLVERR, taps not loaded or an
-# ARM that ends ABORTED is a failed case (review findings R1, R3 and R4).
+# A minimum presetn pulse (the bench's default at each clk) swept in 2 ns steps over
+# the end of a 300 ns core reset, with a KERNEL_SELECT write (kind 0) or an ARM
+# (kind 1) in the first cycle after it, at clk 30, 50 and 100 ns. A transfer that ends
+# with PSLVERR, taps not loaded or an ARM that ends ABORTED is a failed case (review
+# findings R1, R3 and R4). One process runs each clock.
+RESET_CLOCKS = 30 50 100
 RESET_SWEEP_DIR = $(CHECKS_DIR)/reset_sweep
 RESET_SWEEP_RUNS = 30:0 30:1 50:0 50:1 100:0 100:1
 
-$(RESET_SWEEP_DIR)/hold_gap.vvp: $(FUNC_ECO2_SRC)/.patched $(FUNC_ECO2_RTL) tests/review/hold_gap_tb.sv
+$(RESET_SWEEP_DIR)/hold_gap.vvp: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) tests/review/hold_gap_tb.sv
 	@mkdir -p $(@D)
-	iverilog -g2012 -s hold_gap_tb -o $@ $(FUNC_ECO2_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
+	iverilog -g2012 -s hold_gap_tb -o $@ $(FUNC_ECO3_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
 		tests/review/hold_gap_tb.sv 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
 
 check-reset-sweep: $(RESET_SWEEP_DIR)/hold_gap.vvp
-	@for run in $(RESET_SWEEP_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
-		timeout 600 vvp -n $< +clk_ns=$$clock +kind=$$kind > $(RESET_SWEEP_DIR)/run_$${clock}_$${kind}.log & done; wait
+	@for clock in $(RESET_CLOCKS); do for kind in 0 1; do \
+		timeout 600 vvp -n $< +clk_ns=$$clock +kind=$$kind > $(RESET_SWEEP_DIR)/run_$${clock}_$${kind}.log; done & done; wait
 	@status=0; for run in $(RESET_SWEEP_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
 		line=$$(grep 'cases failed' $(RESET_SWEEP_DIR)/run_$${clock}_$${kind}.log); echo "reset sweep: $${line:-no verdict, clk $$clock kind $$kind}"; \
 		echo "$$line" | grep -q ': 0 of [0-9]* cases failed' || status=1; done; exit $$status
 
 # two apb resets in quick succession
-# A minimum presetn pulse, and a second one 0 to 700 ns after it ends in 2 ns steps,
-# with a KERNEL_SELECT write (kind 0) or an ARM (kind 1) in the first cycle after the
-# second, at clk 30, 50 and 100 ns. The second reset can raise the hold while the
-# answer to the first is still high, end on that answer, and reach the core side
-# after the transfer was taken up. Release 1.3 fails it, so the check stays out of
-# checks as a listed miss.
+# A minimum presetn pulse (the bench's default at each clk), and a second one 0 to
+# 700 ns after it ends in 2 ns steps, with a KERNEL_SELECT write (kind 0) or an ARM
+# (kind 1) in the first cycle after the second, at clk 30, 50 and 100 ns. A transfer
+# that ends with PSLVERR, taps not loaded or an ARM that ends ABORTED is a failed case
+# (review finding R5). One process runs each clock.
 RESET_PAIR_DIR = $(CHECKS_DIR)/reset_pair
 RESET_PAIR_RUNS = 30:0 30:1 50:0 50:1 100:0 100:1
 
-$(RESET_PAIR_DIR)/reset_pair.vvp: $(FUNC_ECO2_SRC)/.patched $(FUNC_ECO2_RTL) tests/review/reset_pair_tb.sv
+$(RESET_PAIR_DIR)/reset_pair.vvp: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) tests/review/reset_pair_tb.sv
 	@mkdir -p $(@D)
-	iverilog -g2012 -s reset_pair_tb -o $@ $(FUNC_ECO2_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
+	iverilog -g2012 -s reset_pair_tb -o $@ $(FUNC_ECO3_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
 		tests/review/reset_pair_tb.sv 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
 
 check-reset-pair: $(RESET_PAIR_DIR)/reset_pair.vvp
-	@for run in $(RESET_PAIR_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
-		timeout 900 vvp -n $< +mode=1 +clk_ns=$$clock +kind=$$kind > $(RESET_PAIR_DIR)/run_$${clock}_$${kind}.log & done; wait
+	@for clock in $(RESET_CLOCKS); do for kind in 0 1; do \
+		timeout 900 vvp -n $< +mode=1 +clk_ns=$$clock +kind=$$kind > $(RESET_PAIR_DIR)/run_$${clock}_$${kind}.log; done & done; wait
 	@status=0; for run in $(RESET_PAIR_RUNS); do clock=$$(echo $$run | cut -d: -f1); kind=$$(echo $$run | cut -d: -f2); \
 		line=$$(grep '^reset pair:' $(RESET_PAIR_DIR)/run_$${clock}_$${kind}.log); echo "$${line:-reset pair: no verdict, clk $$clock kind $$kind}"; \
-		echo "$$line" | grep -q ' 0 taken up with CORE_RESET clear' || status=1; done; exit $$status
+		echo "$$line" | grep -q ': 0 of [0-9]* cases failed' || status=1; done; exit $$status
+
+# Both pulses at 40 ns let the second hold end on the answer to the first (review
+# finding R5), so every run must report failed cases.
+check-reset-pair-fault: $(RESET_PAIR_DIR)/reset_pair.vvp
+	@for clock in $(RESET_CLOCKS); do \
+		{ status=0; for kind in 0 1; do \
+			$(EXPECT_FAIL) $(RESET_PAIR_DIR)/fault_$${clock}_$${kind}.log '^reset pair: .*: [1-9][0-9]* of [0-9]+ cases failed' \
+				"reset pair, presetn 40 ns at clk $$clock ns kind $$kind" -- \
+				timeout 900 vvp -n $< +mode=1 +clk_ns=$$clock +kind=$$kind +presetn_ns=40 || status=1; \
+		done; exit $$status; } & jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
 # responses held through a core reset
 # rst_n falls 0 to 30 ns after the acknowledge rises, in 50 ps steps, and stays low for

@@ -12,6 +12,7 @@ module hold_gap_tb;
 
   real clk_ns = 100.0;
   real rst_low_ns = 300.0;
+  real presetn_low_ns = 0.0;
   int kind = 0;
   int first_offset = 150;
   int last_offset = 350;
@@ -155,6 +156,16 @@ module hold_gap_tb;
     void'($value$plusargs("last=%d", last_offset));
     void'($value$plusargs("step=%d", step));
     trace = $test$plusargs("trace");
+
+    // presetn at its minimum unless given
+    void'($value$plusargs("clk_ns=%f", clk_ns));
+    if (!$value$plusargs("presetn_ns=%f", presetn_low_ns)) begin
+      presetn_low_ns = 4.0 * clk_ns + 30.0;
+      if (presetn_low_ns < 40.0) begin
+        presetn_low_ns = 40.0;
+      end
+    end
+
     faults = 0;
     cases = 0;
     clean_faults = 0;
@@ -178,14 +189,14 @@ module hold_gap_tb;
       #(rst_low_ns);
       rst_n = 1'b1;
 
-      // apb reset at its minimum, presetn falls offset ns after rst_n rises
+      // apb reset, presetn falls offset ns after rst_n rises
       #(real'(offset));
       if (trace) begin
         trace_from = $realtime - 60.0;
         trace_to = $realtime + 900.0;
       end
       presetn = 1'b0;
-      #40.0;
+      #(presetn_low_ns);
       presetn = 1'b1;
 
       // access in the first cycle after the reset
@@ -216,8 +227,8 @@ module hold_gap_tb;
       end
       #(10.0 * clk_ns);
     end
-    $display("clk %0.1f ns kind %0d: %0d of %0d cases failed, %0d of them taken up with CORE_RESET clear",
-             clk_ns, kind, faults, cases, clean_faults);
+    $display("clk %0.1f ns presetn %0.1f ns kind %0d: %0d of %0d cases failed, %0d of them taken up with CORE_RESET clear",
+             clk_ns, presetn_low_ns, kind, faults, cases, clean_faults);
     $finish;
   end
 

@@ -12,6 +12,7 @@ module reset_pair_tb;
 
   real clk_ns = 100.0;
   real rst_low_ns = 300.0;
+  real presetn_low_ns = 0.0;
   int kind = 0;
   int mode = 0;
   int first_offset = 0;
@@ -135,7 +136,7 @@ module reset_pair_tb;
 
   task automatic presetn_pulse();
     presetn = 1'b0;
-    #40.0;
+    #(presetn_low_ns);
     presetn = 1'b1;
   endtask
 
@@ -155,6 +156,16 @@ module reset_pair_tb;
     void'($value$plusargs("first=%d", first_offset));
     void'($value$plusargs("last=%d", last_offset));
     void'($value$plusargs("step=%d", step));
+
+    // presetn at its minimum unless given
+    void'($value$plusargs("clk_ns=%f", clk_ns));
+    if (!$value$plusargs("presetn_ns=%f", presetn_low_ns)) begin
+      presetn_low_ns = 4.0 * clk_ns + 30.0;
+      if (presetn_low_ns < 40.0) begin
+        presetn_low_ns = 40.0;
+      end
+    end
+
     faults = 0;
     cases = 0;
     clean_faults = 0;
@@ -227,8 +238,8 @@ module reset_pair_tb;
       wait_core_reset_clear();
       #(10.0 * clk_ns);
     end
-    $display("reset pair: mode %0d clk %0.1f ns kind %0d: %0d of %0d cases failed, %0d taken up with CORE_RESET clear, %0d refused while CORE_RESET read 1",
-             mode, clk_ns, kind, faults, cases, clean_faults, refused_in_core_reset);
+    $display("reset pair: mode %0d clk %0.1f ns presetn %0.1f ns kind %0d: %0d of %0d cases failed, %0d taken up with CORE_RESET clear, %0d refused while CORE_RESET read 1",
+             mode, clk_ns, presetn_low_ns, kind, faults, cases, clean_faults, refused_in_core_reset);
     $finish;
   end
 
