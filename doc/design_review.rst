@@ -194,19 +194,17 @@ time.
        core access waits without end there. In silicon the flops settle to 0 or
        1 and the core side is reset by ``rst_n`` at power-up too.
      - medium
-     - Not fixed in release 1.3. Two fixes were proposed and each failed review
-       (R1 to R4 below), so the hold logic stays as in release 1.2. A third
-       proposal, not in the repository, set the hold on a seen core reset, held
-       the core side's answer high through a core reset and raised a new hold
-       only once the last answer had fallen; it passed the slow four-state run
-       and the two-pulse sweep of R5 in simulation, but its own review found
-       a ``presetn`` pulse well ahead of ``rst_n`` at power-up unknown until the
-       core reset at the nominal clocks, and a ``presetn`` during a long core
-       reset stalling the bus until that reset ends (both medium), so it was
-       not taken into release 1.3 either.
-     - open; ``make check-four-state-slow`` (``clk`` 100 ns) fails on release
-       1.2 and on release 1.3 and is listed as a miss; ``make check-four-state``
-       runs at ``clk`` 833 ps and 11 ns
+     - Fixed by a limit in release 1.4, not in the RTL: ``presetn`` is held low
+       for at least four ``pclk`` cycles and at least four ``clk`` cycles plus
+       three ``pclk`` cycles, at power-up too, so that the core side's answer to
+       the pulse has crossed back before the hold can fall. Three RTL fixes
+       proposed for release 1.3 failed review (R1 to R4 below, and a third whose
+       review found a ``presetn`` pulse well ahead of ``rst_n`` unknown until the
+       core reset, and a ``presetn`` during a long core reset stalling the bus).
+     - ``make check-four-state`` (``clk`` 833 ps, 11, 30, 50 and 100 ns, each
+       pulse at its minimum; 0 of 33 hand-over registers unknown after the
+       resets); ``make check-four-state-short`` runs the same at ``clk`` 30, 50
+       and 100 ns with a 40 ns pulse and fails (6, 5 and 7 registers unknown)
    * - E4
      - The first access after ``presetn`` rises waits longer than the interface
        stated, since the APB side now waits for the core side to take the reset
@@ -265,15 +263,15 @@ bench of two APB resets (``tests/review/reset_pair_tb.sv``).
        serves both.
      - medium
      - The term was taken out; the hold logic stays as in release 1.2.
-     - ``make check-reset-sweep`` (a ``presetn`` pulse swept over the end of a
-       core reset at ``clk`` 30, 50 and 100 ns; 0 of 606 cases fail on release
-       1.3)
+     - ``make check-reset-sweep`` (a ``presetn`` pulse at its minimum swept
+       over the end of a core reset at ``clk`` 30, 50 and 100 ns; 0 of 606 cases
+       fail on release 1.4)
    * - R2
      - E3 stays open when ``rst_n`` comes first at power-up and the minimum
        ``presetn`` pulse follows its release: the hold is unknown again.
      - medium
-     - as R1; E3 stays open
-     - ``make check-four-state-slow``
+     - as R1; closed with E3 by the ``presetn`` minimum of release 1.4
+     - ``make check-four-state``
    * - R3
      - The first access after ``presetn`` no longer waits while CORE_RESET
        still reads 1, against the interface's statement of the wait.
@@ -297,7 +295,7 @@ bench of two APB resets (``tests/review/reset_pair_tb.sv``).
      - ``make check-reset-sweep``, which failed 30 of 101 cases at ``clk`` 50
        ns on the second proposal
    * - R5
-     - Two minimum ``presetn`` pulses in quick succession, the race that R4
+     - Two 40 ns ``presetn`` pulses in quick succession, the race that R4
        stated by reasoning, shown on release 1.3 by a directed bench: the
        second pulse raises the hold while the core side's answer to the first
        is still high, the hold ends on that answer, and the core side takes
@@ -307,10 +305,13 @@ bench of two APB resets (``tests/review/reset_pair_tb.sv``).
        2 ns steps, 10, 30 and 30 of 351 cases fail at ``clk`` 30, 50 and 100
        ns, for either access. Release 1.2 has the same hold logic.
      - medium
-     - Not fixed in release 1.3. A new hold must wait until the answer to the
-       last one has fallen (a four-phase handshake).
-     - ``make check-reset-pair``, which fails on release 1.3 and stays out of
-       ``make checks`` as a listed miss
+     - Closed by the ``presetn`` minimum of release 1.4 (see E3): each pulse
+       lasts until the core side's answer to it has crossed back, so no hold
+       can end on the answer to an earlier one.
+     - ``make check-reset-pair`` (both pulses at the minimum: 0 of 351 cases at
+       ``clk`` 30, 50 and 100 ns, for either access); ``make
+       check-reset-pair-fault`` runs 40 ns pulses and fails (10, 30 and 30 of
+       351)
 
 Faults found in release 1.3
 ---------------------------
