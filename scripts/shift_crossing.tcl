@@ -1,11 +1,18 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/scripts/timing_setup.tcl
 
+# the shift constraints read as sign-off reads them, after the parasitics, so that
+# the port delays count from the registers' mean clock arrival
 read_db $::env(CHECK_DB)
 read_corner_libs $::env(CHECK_CORNER)
+set basis [read_parasitics]
+set ::clock_tree_built 1
 read_sdc $root/constraints/ladysmith_lin_shift.sdc
 set_propagated_clock [all_clocks]
-set basis [read_parasitics]
+if {![array exists ::clock_arrival::chosen]} {
+  puts "shift crossing $::env(CHECK_CORNER): FAIL, the constraints chose no clock arrival"
+  exit 1
+}
 
 # In shift mode one tester edge is taken to reach both clock pins at once. The hold
 # slack of each crossing is how far the chip may deliver the capturing clock after
