@@ -102,12 +102,14 @@ check-four-state-fault: $(FOUR_STATE_DIR)/four_state.vvp
 # with PSLVERR, taps not loaded or an ARM that ends ABORTED is a failed case (review
 # findings R1, R3 and R4). One process runs each clock.
 RESET_CLOCKS = 30 50 100
+REVIEW_INCLUDE = tests/review/bench_common.svh
+RESET_INCLUDE = $(REVIEW_INCLUDE) tests/review/reset_bench.svh
 RESET_SWEEP_DIR = $(CHECKS_DIR)/reset_sweep
 RESET_SWEEP_RUNS = 30:0 30:1 50:0 50:1 100:0 100:1
 
-$(RESET_SWEEP_DIR)/hold_gap.vvp: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) tests/review/hold_gap_tb.sv
+$(RESET_SWEEP_DIR)/hold_gap.vvp: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) tests/review/hold_gap_tb.sv $(RESET_INCLUDE)
 	@mkdir -p $(@D)
-	iverilog -g2012 -s hold_gap_tb -o $@ $(FUNC_ECO3_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
+	iverilog -g2012 -I tests/review -s hold_gap_tb -o $@ $(FUNC_ECO3_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
 		tests/review/hold_gap_tb.sv 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
 
 check-reset-sweep: $(RESET_SWEEP_DIR)/hold_gap.vvp
@@ -126,9 +128,9 @@ check-reset-sweep: $(RESET_SWEEP_DIR)/hold_gap.vvp
 RESET_PAIR_DIR = $(CHECKS_DIR)/reset_pair
 RESET_PAIR_RUNS = 30:0 30:1 50:0 50:1 100:0 100:1
 
-$(RESET_PAIR_DIR)/reset_pair.vvp: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) tests/review/reset_pair_tb.sv
+$(RESET_PAIR_DIR)/reset_pair.vvp: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) tests/review/reset_pair_tb.sv $(RESET_INCLUDE)
 	@mkdir -p $(@D)
-	iverilog -g2012 -s reset_pair_tb -o $@ $(FUNC_ECO3_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
+	iverilog -g2012 -I tests/review -s reset_pair_tb -o $@ $(FUNC_ECO3_RTL) $(wildcard sim/*.sv) tests/scan/icg_model.sv \
 		tests/review/reset_pair_tb.sv 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
 
 check-reset-pair: $(RESET_PAIR_DIR)/reset_pair.vvp
@@ -164,7 +166,7 @@ RESPONSE_HOLD_KINDS = 0 1 2
 RESPONSE_HOLD_FILES = $(wildcard sim/*.sv) tests/scan/icg_model.sv tests/review/response_hold_tb.sv
 
 response_hold_build = @mkdir -p $(@D); verilator --binary --timing -j 3 -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY \
-	--top-module response_hold_tb -Mdir $(@D) -o response_hold $(1) $(RESPONSE_HOLD_FILES) > $(@D)/verilator.log 2>&1 || \
+	-Itests/review --top-module response_hold_tb -Mdir $(@D) -o response_hold $(1) $(RESPONSE_HOLD_FILES) > $(@D)/verilator.log 2>&1 || \
 	{ tail -n 20 $(@D)/verilator.log; exit 1; }
 
 response_hold_run = for kind in $(RESPONSE_HOLD_KINDS); do \
@@ -176,10 +178,10 @@ response_hold_run = for kind in $(RESPONSE_HOLD_KINDS); do \
 	[ $$missing -eq 0 ] && echo "response hold: $$failed of $(words $(RESPONSE_HOLD_KINDS)) kinds failed"; \
 	[ $$missing -eq 0 ] && [ $$failed -eq 0 ]
 
-$(RESPONSE_HOLD_DIR)/release_1_4/response_hold: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) $(RESPONSE_HOLD_FILES)
+$(RESPONSE_HOLD_DIR)/release_1_4/response_hold: $(FUNC_ECO3_SRC)/.patched $(FUNC_ECO3_RTL) $(RESPONSE_HOLD_FILES) $(REVIEW_INCLUDE)
 	$(call response_hold_build,$(FUNC_ECO3_RTL))
 
-$(RESPONSE_HOLD_DIR)/release_1_3/response_hold: $(FUNC_ECO2_SRC)/.patched $(FUNC_ECO2_RTL) $(RESPONSE_HOLD_FILES)
+$(RESPONSE_HOLD_DIR)/release_1_3/response_hold: $(FUNC_ECO2_SRC)/.patched $(FUNC_ECO2_RTL) $(RESPONSE_HOLD_FILES) $(REVIEW_INCLUDE)
 	$(call response_hold_build,$(FUNC_ECO2_RTL))
 
 check-response-hold: $(RESPONSE_HOLD_DIR)/release_1_4/response_hold

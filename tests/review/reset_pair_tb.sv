@@ -2,130 +2,12 @@
 
 module reset_pair_tb;
 
-  localparam logic [11:0] ADDR_CONTROL = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_KERNEL_SELECT = 12'h00C;
-  localparam logic [11:0] ADDR_WINDOW_CONTROL = 12'h060;
-  localparam logic [11:0] ADDR_WINDOW_DATA = 12'h070;
-  localparam logic [127:0] ENTRY = 128'h6e14174dfbb40960076cfd4409c4faec;
-  localparam int ENTRY_INDEX = 5;
-
-  real clk_ns = 100.0;
-  real rst_low_ns = 300.0;
-  real presetn_low_ns = 0.0;
-  int kind = 0;
   int mode = 0;
   int first_offset = 0;
   int last_offset = 700;
-  int step = 2;
 
-  logic        clk = 1'b0;
-  logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
-  logic        apb_psel = 1'b0;
-  logic        apb_penable = 1'b0;
-  logic        apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic [31:0] east_data;
-  logic [31:0] north_data;
-  logic [7:0]  scan_out;
-
-  ladysmith_lin dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .south_data  (32'd0),
-    .south_burst (1'b0),
-    .west_data   (32'd0),
-    .east_data   (east_data),
-    .north_data  (north_data),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .scan_en     (1'b0),
-    .scan_mode   (1'b0),
-    .scan_in     (8'd0),
-    .scan_out    (scan_out)
-  );
-
-  initial begin
-    void'($value$plusargs("clk_ns=%f", clk_ns));
-    forever begin
-      #(clk_ns / 2.0) clk = !clk;
-    end
-  end
-
-  initial begin
-    #3.217;
-    forever begin
-      pclk = 1'b1;
-      #5.0;
-      pclk = 1'b0;
-      #5.0;
-    end
-  end
-
-  // apb master
-  int waits;
-
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit slave_error);
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? data : 32'h0;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge pclk);
-      if (apb_pready)
-        break;
-      waits++;
-      if (waits > 2000) begin
-        $display("TRANSFER TIMEOUT %h", address);
-        break;
-      end
-    end
-    read_data = apb_prdata;
-    slave_error = apb_pslverr;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
-  endtask
-
-  task automatic write_register(logic [11:0] address, logic [31:0] data, output bit slave_error);
-    logic [31:0] unused;
-    apb_access(1, address, data, unused, slave_error);
-  endtask
-
-  task automatic read_register(logic [11:0] address, output logic [31:0] data);
-    bit slave_error;
-    apb_access(0, address, 32'h0, data, slave_error);
-  endtask
-
-  task automatic wait_core_reset_clear();
-    logic [31:0] status;
-    do read_register(ADDR_STATUS, status); while (status[8]);
-  endtask
-
-  logic seen_at_setup;
-  always @(posedge pclk)
-    if (dut.u_apb_control.setup)
-      seen_at_setup <= dut.u_apb_control.core_reset_seen;
+  `include "bench_common.svh"
+  `include "reset_bench.svh"
 
   // responder resets after the transfer was taken up
   bit watching = 0;
@@ -150,35 +32,17 @@ module reset_pair_tb;
     int clean_faults;
     int refused_in_core_reset;
     logic arm_seen;
-    void'($value$plusargs("kind=%d", kind));
+    read_reset_settings();
     void'($value$plusargs("mode=%d", mode));
-    void'($value$plusargs("rst_low_ns=%f", rst_low_ns));
     void'($value$plusargs("first=%d", first_offset));
     void'($value$plusargs("last=%d", last_offset));
-    void'($value$plusargs("step=%d", step));
-
-    // presetn at its minimum unless given
-    void'($value$plusargs("clk_ns=%f", clk_ns));
-    if (!$value$plusargs("presetn_ns=%f", presetn_low_ns)) begin
-      presetn_low_ns = 4.0 * clk_ns + 30.0;
-      if (presetn_low_ns < 40.0) begin
-        presetn_low_ns = 40.0;
-      end
-    end
 
     faults = 0;
     cases = 0;
     clean_faults = 0;
     refused_in_core_reset = 0;
 
-    #1000;
-    presetn = 1'b1;
-    rst_n = 1'b1;
-    #4000;
-    wait_core_reset_clear();
-    for (int j = 0; j < 4; j++)
-      write_register(ADDR_WINDOW_DATA + 12'(4 * j), ENTRY[32 * j +: 32], slave_error);
-    write_register(ADDR_WINDOW_CONTROL, 32'h100 | ENTRY_INDEX, slave_error);
+    power_up_with_entry();
 
     for (int offset = first_offset; offset <= last_offset; offset += step) begin
       @(posedge clk);
@@ -218,10 +82,7 @@ module reset_pair_tb;
                      offset, slave_error, waits, dut.u_kernel_bank.active_taps, late_resets);
         end
       end else begin
-        write_register(ADDR_CONTROL, 32'd1, slave_error);
-        arm_seen = seen_at_setup;
-        #(20.0 * clk_ns);
-        read_register(ADDR_STATUS, status);
+        arm(slave_error, arm_seen, status);
         cases++;
         if (slave_error || status[7:0] !== 8'h01) begin
           faults++;

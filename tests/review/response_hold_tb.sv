@@ -2,14 +2,6 @@
 
 module response_hold_tb;
 
-  localparam logic [11:0] ADDR_CONTROL = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_CAL_CYCLES = 12'h018;
-  localparam logic [11:0] ADDR_WINDOW_CONTROL = 12'h060;
-  localparam logic [11:0] ADDR_WINDOW_DATA = 12'h070;
-  localparam logic [11:0] ADDR_CAPTURE_INDEX = 12'h080;
-  localparam logic [11:0] ADDR_CAPTURE_LOW = 12'h084;
-  localparam logic [11:0] ADDR_CAPTURE_HIGH = 12'h088;
   localparam logic [127:0] ENTRY = 128'h4444_4444_3333_3333_5555_5555_1111_1111;
   localparam logic [127:0] MARKER = 128'h8888_8888_7777_7777_6666_6666_2222_2222;
   localparam int BURST_WORDS = 16;
@@ -27,50 +19,9 @@ module response_hold_tb;
   int step_ps = 50;
   string kind_name;
 
-  logic        clk = 1'b0;
-  logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
-  logic [31:0] south_data = '0;
-  logic        south_burst = 1'b0;
-  logic [31:0] west_data = '0;
-  logic        apb_psel = 1'b0;
-  logic        apb_penable = 1'b0;
-  logic        apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic [31:0] east_data;
-  logic [31:0] north_data;
-  logic [7:0]  scan_out;
+  `include "bench_common.svh"
 
-  ladysmith_lin dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .south_data  (south_data),
-    .south_burst (south_burst),
-    .west_data   (west_data),
-    .east_data   (east_data),
-    .north_data  (north_data),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .scan_en     (1'b0),
-    .scan_mode   (1'b0),
-    .scan_in     (8'd0),
-    .scan_out    (scan_out)
-  );
-
-  // clocks
+  // clk
   // The clk phases are whole picoseconds, so that the period is exactly 833 ps and not
   // rounded per half period.
   initial begin
@@ -81,16 +32,6 @@ module response_hold_tb;
       clk = 1'b1;
       #(real'(clk_high_ps) / 1000.0);
       clk = 1'b0;
-    end
-  end
-
-  initial begin
-    #3.217;
-    forever begin
-      pclk = 1'b1;
-      #5.0;
-      pclk = 1'b0;
-      #5.0;
     end
   end
 
@@ -106,52 +47,6 @@ module response_hold_tb;
     if (burst_left > 0)
       burst_left--;
   end
-
-  // apb master
-  int waits;
-
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit slave_error);
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? data : 32'h0;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge pclk);
-      if (apb_pready)
-        break;
-      waits++;
-      if (waits > 2000) begin
-        $display("TRANSFER TIMEOUT %h", address);
-        break;
-      end
-    end
-    read_data = apb_prdata;
-    slave_error = apb_pslverr;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
-  endtask
-
-  task automatic write_register(logic [11:0] address, logic [31:0] data, output bit slave_error);
-    logic [31:0] unused;
-    apb_access(1, address, data, unused, slave_error);
-  endtask
-
-  task automatic read_register(logic [11:0] address, output logic [31:0] data);
-    bit slave_error;
-    apb_access(0, address, 32'h0, data, slave_error);
-  endtask
-
-  task automatic wait_core_reset_clear();
-    logic [31:0] status;
-    do read_register(ADDR_STATUS, status); while (status[8]);
-  endtask
 
   // answers as they stood when their acknowledge rose
   // Only the first rise after the request counts. A responder that a reset has dropped can
@@ -297,7 +192,6 @@ module response_hold_tb;
     bit completed_case;
     logic [31:0] status;
     logic [31:0] cycles;
-    logic [31:0] word;
     logic [127:0] window;
     logic [63:0] reference [CAPTURE_WORDS];
     logic [63:0] capture_last;
@@ -317,25 +211,17 @@ module response_hold_tb;
     cases = 0;
     completed = 0;
 
-    #1000;
-    presetn = 1'b1;
-    rst_n = 1'b1;
-    #1000;
-    wait_core_reset_clear();
+    power_up(1000.0);
 
     // entry 0 for the window reads
     if (kind == 0) begin
       setup_fault = 0;
-      for (int j = 0; j < 4; j++)
-        write_register(ADDR_WINDOW_DATA + 12'(4 * j), ENTRY[32 * j +: 32], slave_error);
+      write_window(ENTRY);
       write_register(ADDR_WINDOW_CONTROL, 32'h100, slave_error);
       setup_fault |= slave_error;
       write_register(ADDR_WINDOW_CONTROL, 32'h000, slave_error);
       setup_fault |= slave_error;
-      for (int j = 0; j < 4; j++) begin
-        read_register(ADDR_WINDOW_DATA + 12'(4 * j), word);
-        window[32 * j +: 32] = word;
-      end
+      read_window(window);
       if (setup_fault || window !== ENTRY) begin
         $display("response hold: %s: setup failed, entry 0 reads %h", kind_name, window);
         $finish;
@@ -375,17 +261,13 @@ module response_hold_tb;
       takes = 0;
 
       if (kind == 0) begin
-        for (int j = 0; j < 4; j++)
-          write_register(ADDR_WINDOW_DATA + 12'(4 * j), MARKER[32 * j +: 32], slave_error);
+        write_window(MARKER);
         fork
           write_register(ADDR_WINDOW_CONTROL, 32'h000, slave_error);
           reset_after_acknowledge(offset_ps);
         join
         wait_core_reset_clear();
-        for (int j = 0; j < 4; j++) begin
-          read_register(ADDR_WINDOW_DATA + 12'(4 * j), word);
-          window[32 * j +: 32] = word;
-        end
+        read_window(window);
 
         // a cut read leaves the window data whole, old or new
         if (slave_error ? (window !== MARKER && window !== ENTRY) : (window !== ENTRY || takes != 1)) begin
