@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![layout](runs/ladysmith_lin_layout.png)
 
-The picture (`make image`, `flow/layout_image.py`) shows the release 1.3 hand-off, r08's database: the placed cells shaded by unit, the six SRAMs, the
+The picture (`make image`, `flow/layout_image.py`) shows the release 1.3 hand-off, r08's database (release 1.4 changes 0.1% of its cells): the placed cells shaded by unit, the six SRAMs, the
 notch left for the band's clock divider, and the pin groups on each edge. Data
 enters on the south edge (`south_data`) and from the band below on the west
 edge (`west_data`), is corrected in the east half, and leaves on the north edge
@@ -20,15 +20,17 @@ edge (`west_data`), is corrected in the east half, and leaves on the north edge
 
 ## Status
 
-RTL frozen at commit 16a881a; release 1.2 applies `eco/reset_handshake.patch` to it, and release 1.3 `eco/calibration_reset.patch` after that. Outline from 54% utilization: die bounding box
+RTL frozen at commit 16a881a; release 1.2 applies `eco/reset_handshake.patch` to it, release 1.3 `eco/calibration_reset.patch` after that, and release 1.4 `eco/response_hold.patch` after both. Outline from 54% utilization: die bounding box
 224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-The hand-off is release 1.3, the database of the second functional ECO made by
-run r08 (`make release NUM_CORES=12` from an empty build folder in a clean clone
-of commit 586256d), which signs off with SIGNOFF PASS for the base, release 1.2
-and release 1.3; see Release 1.3 for its figures and what was run. Its figures
-in this README come from r08 at 586256d unless a row or paragraph names another
-run. Release 1.2 (r07) and release 1.1 (r06) follow with their own figures.
+The hand-off is release 1.4, the database of the third functional ECO. Its
+release run, r09 (`make release NUM_CORES=12` in a clean clone beside the
+development checkout), has not finished at this commit, so release 1.4 is not
+yet signed off; see Release 1.4 for what was run on it. Release 1.3, signed off
+by r08 at 586256d with SIGNOFF PASS for the base, release 1.2 and release 1.3,
+is the last signed-off hand-off, and the figures in this README come from r08
+unless a row or paragraph names another run. Release 1.2 (r07) and release 1.1
+(r06) follow with their own figures.
 
 Release 1.1 signs off on run r06. `make release NUM_CORES=12` ran from an empty
 build folder in a clean clone of commit bfd8121 (RTL of 16a881a), with nothing
@@ -81,6 +83,44 @@ The flow now keeps shift hold across detailed routing. On r05 the paths from
 that puts the deep `clk` tree 46 ps later than routed and the chain-heavy `pclk`
 tree only 13 ps later. The flow's shift repair holds those paths to 20 ps more
 hold than the constraints ask; on r06 they lost 19.7 ps and kept +21.4 ps.
+
+## Release 1.4
+
+Release 1.4 is a third functional ECO, made on release 1.3's hand-off database.
+It fixes two faults at the clock-domain boundary of `apb_control`
+(`doc/design_review.rst`, H1, E3 and R5).
+
+H1: a core reset whose `rst_n` fell in the first 21 ns after a command or
+calibration acknowledge rose reset the responder, which then set
+`response_error` while the APB side, which still saw the acknowledge high and
+not yet the reset, could take the answer. The bit changed as it was sampled, so
+with a path difference inside the crossing bound a window read could end
+without PSLVERR and with stale WINDOW_DATA. `make check-response-hold` drops
+`rst_n` 0 to 30 ns after the acknowledge rises in 50 ps steps, for a window
+read, a capture read and the end of a calibration, and requires every response
+bit that the APB side takes to equal its value when its acknowledge rose. On
+release 1.3's RTL 368, 366 and 334 of 601 offsets take a changed bit; on
+release 1.4's none do. The change (`eco/response_hold.patch`): a responder in
+reset keeps an answer already given until its request falls, and still answers a
+request without an answer with an error. `make func-eco3` copies the new cones
+of the two responders' state and acknowledge registers into release 1.3's
+database, with the stage of release 1.3.
+
+E3 and R5: the APB reset hold ended on a stale answer when the core side's round
+trip was longer than the `presetn` pulse, which needs `clk` far below its rated
+833 ps. The specification (Resets) now requires `presetn` low for at least four
+`pclk` cycles and at least four `clk` cycles plus three `pclk` cycles, at
+power-up too, with no RTL change. `make check-four-state` runs at `clk` 833 ps,
+11, 30, 50 and 100 ns with every pulse at its minimum and requires the 33
+registers of the reset hand-over to be known after the resets, not only the
+outputs; `make check-reset-pair` runs two pulses at the minimum in quick
+succession (0 of 351 cases fail at `clk` 30, 50 and 100 ns). The same runs with
+40 ns pulses fail (`make check-four-state-short`, `make check-reset-pair-fault`).
+
+`signoff/ladysmith_lin_eco3.toml` signs release 1.4 off with the same limits, a
+`[frozen]` table against release 1.3's database, goals derived in the
+specification (Functional ECO) and a fault run that puts release 1.3's
+responders back and sees `make check-response-hold` fail.
 
 ## Release 1.3
 
@@ -269,18 +309,27 @@ not run on that database.
   1.2's stage is left as it was.
 - E2 (a kernel write within about four `clk` cycles after an APB reset wrote
   entry 0 with tag 0) is fixed in release 1.3; releases 1.0 to 1.2 have it.
-- E3 is open: at power-up with `clk` at 100 ns, a `presetn` pulse that no `clk`
-  edge samples leaves the hold register unknown in a four-state simulation,
-  and the first transfer waits without end there. `make check-four-state-slow`
-  shows it on releases 1.2 and 1.3 and stays out of `make checks` as a listed
-  miss (`tb/pending`). Three fixes proposed for release 1.3 failed their reviews (R1 to R4
-  and the third proposal's findings under E3 in `doc/design_review.rst`).
-- R5 is open: two minimum `presetn` pulses in quick succession can end the
-  second hold on the answer to the first, and the core side then cuts the next
-  transfer (10, 30 and 30 of 351 cases at `clk` 30, 50 and 100 ns). `make
-  check-reset-pair` shows it on release 1.3 and stays out of `make checks` as
-  a listed miss (`tb/pending`). Release 1.2 has the same hold logic.
-- One mutant survives the bench in the `mutants` runs of releases 1.2 and 1.3 (a stuck-at-0
+- E3 and R5 are closed by the `presetn` minimum of release 1.4, not in the RTL.
+  A shorter pulse, which only `clk` far below its rating makes possible, can
+  still end the hold on a stale answer: `make check-four-state-short` and `make
+  check-reset-pair-fault` show it with 40 ns pulses. At `clk` 100 ns the limit
+  (430 ns) is 20 ns above the shortest pulse that passed in simulation (410 ns),
+  the committed four-state runs drop both resets together at one clock phase,
+  and the four-state check runs on RTL, where Icarus takes an unknown condition
+  as false; the gate-level four-state run was not repeated.
+- H1 (a core reset just after an acknowledge changed the response under it) is
+  fixed in release 1.4; releases 1.0 to 1.3 have it. `make check-response-hold`
+  runs at the nominal clocks with zero delays and one clock phase a case, so it
+  checks the rule (no bit taken changed since its acknowledge rose), not a
+  metastable flop itself. Its calibration case ends with a short burst, so the
+  DONE path with a written entry is not swept, and no APB reset is swept there.
+- An APB reset clears CAL_TARGET, CAL_TAG and the phasor table at the edge that
+  drops the calibration request, and the core side ends the calibration on the
+  reset's first `clk` cycle. Target and tag are copied at the start (release
+  1.3), but the solver reads the phasor table until the abort arrives, so a
+  solve ending in those few cycles could use cleared entries. This follows from
+  the RTL by reasoning and was not simulated.
+- One mutant survives the bench in the `mutants` runs of releases 1.2 to 1.4 (a stuck-at-0
   on `command_kind[0]` in the compare that decodes a window write). The kernel
   bank samples that decode only with a window request, which only the window
   read (kind 1) and window write (kind 2) raise, and for those two kinds the
@@ -294,12 +343,12 @@ not run on that database.
 ## Hand-off views
 
 `make views` builds every view into `build/views` from the hand-off database,
-release 1.3's (`make func-eco2`); release 1.2's views came from r07's ECO'd
-database and release 1.1's from r06's.
-`make signoff` builds them as part of the release run. In r08 they were built
-from release 1.3's database, with the M8 supply straps in the LEF as pins beside
-the M9 ones, and the view, pair, stand-alone constraint and abutment checks
-passed on them (see Release 1.3 and `runs/r08_release.rst`).
+release 1.4's (`make func-eco3`); release 1.3's views came from r08's database,
+release 1.2's from r07's and release 1.1's from r06's. `make signoff` builds them
+as part of the release run. In r08 they were built from release 1.3's database,
+with the M8 supply straps in the LEF as pins beside the M9 ones, and the view,
+pair, stand-alone constraint and abutment checks passed on them (see Release 1.3
+and `runs/r08_release.rst`).
 
 | View | File in `build/views` | Built by |
 | --- | --- | --- |
@@ -413,12 +462,16 @@ missing.
 
     bash .ci/run
 
-It runs `make ci`: the reference model's tests, `signoff run` with lock,
-design, bench, coverage and mutants, the flow through placement, the floorplan
-and scan check with its failure demonstration, `signoff run --early` on the
-placed database, the four-state reset simulation, the SLVT share and the scan
-shift simulation on the placed netlist. It took 36 minutes at 4 threads from a
-clean clone at 0cb5c1e, on a machine shared with other runs.
+It runs `make ci`: the reference model's tests; `signoff run` with lock,
+design, bench, coverage and mutants on the hand-off's RTL, release 1.4's (the
+frozen RTL and testbench with the three patches of `eco/`, which make applies
+to a copy in `build/ladysmith_lin_eco3/src` without any layout); the flow
+through placement; the floorplan and scan check with its failure
+demonstration; `signoff run --early` on the placed database; the four-state
+reset simulation and the response hold check with their failure
+demonstrations; and the SLVT share and the scan shift simulation on the placed
+netlist. The bench, coverage and mutants of release 1.4's RTL took 6 minutes at
+2 threads in the development checkout.
 
 ## Build
 
@@ -426,14 +479,14 @@ clean clone at 0cb5c1e, on a machine shared with other runs.
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages in `build/ladysmith_lin`, each rerun when its inputs' content changes |
 | `make eco` | the ECO stage: times the final database in both modes at SS, TT and FF, repairs it under its margins, links the hand-off database in `build/ladysmith_lin/handoff` |
-| `make func-eco`, `make func-eco2` | the functional ECOs of release 1.2 (on the base hand-off) and release 1.3 (on release 1.2's), each linking its database in its `handoff` folder |
-| `make check-four-state-slow`, `make check-reset-pair` | listed misses (E3 and R5), which fail on release 1.3 and stay out of `make checks` |
+| `make func-eco`, `make func-eco2`, `make func-eco3` | the functional ECOs of release 1.2 (on the base hand-off), release 1.3 (on release 1.2's) and release 1.4 (on release 1.3's), each linking its database in its `handoff` folder |
+| `make shift-crossing` | worst shift-mode hold between `clk` and `pclk` at SS, TT and FF on the hand-off database |
 | `make image` | the layout picture above |
 | `make port-table PORT_TABLE_RUN=...` | the port table of the integration notes |
 | `make checks`, `make checks-fault` | the project's own checks and their failure demonstrations |
 | `make signoff-early` | constraints and taps on the placed database |
 | `make views` | GDS, L-shaped LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF in `build/views` |
-| `make signoff` | every stage from a clean checkout, the ECO stage, both functional ECOs, the views, the three sign-off configurations side by side (each compares its figures with `runs/signoff.csv`) and the own checks with their failure demonstrations on release 1.3's database |
+| `make signoff` | every stage from a clean checkout, the ECO stage, the three functional ECOs, the views, the four sign-off configurations side by side (each compares its figures with `runs/signoff.csv`) and the own checks with their failure demonstrations on release 1.4's database |
 | `make record` | a sign-off run of its own with `--record`, which rewrites `runs/signoff.csv` after a change that moves the figures |
 | `make release` | `make signoff`, then the sign-off command with `--release` |
 
