@@ -960,3 +960,42 @@ routing stage routes one held net again as well, the scan net into
 ``capture_index[1]`` (``net6097``), because with it held ``detailed_route`` stops
 on DRT-1231 (no access point for that flop's SI) in its second optimization pass,
 at 8 and at 12 threads. The goal ``nets_rerouted`` is 545, the sum.
+
+Release 1.4 is a third functional ECO, made on release 1.3's hand-off database
+with the same script (see `Handshakes`_). The RTL change is
+``eco/response_hold.patch``, which ``make`` applies after the first two, and
+``flow/func_eco3.mk`` runs the steps of release 1.3 with a netlist prefix of
+``eco3_``. A responder in reset keeps its state and acknowledge while it holds a
+given answer and its request is high, so only the next state of the two
+responders' ``state`` and ``acknowledge`` registers changes (six registers). No
+register is added or taken out. The reset term is written as a reset of its own
+(``restart``) ahead of the state machine, so that synthesis keeps each register's
+flop type and name and the stage finds it in the database. The new cones read
+eight gate outputs through an inverter, which the stage copies as a gate of its
+own, since no gate can be read inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells added in release 1.4
+     - Count
+   * - next state of the six registers (12 AO21, 11 NOR2, 9 AND3, 8 INV, 6 AOI21,
+       6 AND2, 3 OR3, 2 OA21, one OAI21 and one OA211)
+     - 61
+   * - inverters for the true sense of registers that give QN only
+       (``command_kind[1:0]``, both request synchronizers' outputs, and each
+       responder's ``state``)
+     - 8
+   * - buffers in front of the new loads of two old nets that take seven and
+       five new pins
+     - 2
+   * - total (goal ``cells_added``)
+     - 71
+
+Removed are the 33 gates of the old cones that drive nothing once the new cones
+take over. ``signoff/ladysmith_lin_eco3.toml`` names them among the
+``[frozen]`` exceptions against release 1.3's database. No hold buffer was needed
+on the extracted values. The nets whose wires change are the 195 that the stage
+counts as changed (142 of them routed nets whose M1 or M2 shapes lie on new
+cells' sites), and 33 nets are removed with the cells. The goal
+``nets_rerouted`` is 228, the sum.

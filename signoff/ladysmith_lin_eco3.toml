@@ -25,20 +25,27 @@ reason = "responses, which the core side sets no later than the rise of their ac
 [frozen]
 start = "build/ladysmith_lin_eco2/handoff/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the release 1.3 database: new cells go into free sites and no cell of it moves"
+except = ["_097673_", "_097674_", "_097675_", "_097677_", "_097678_", "_097679_", "_097680_", "_097683_",
+          "_097684_", "_097690_", "_097691_", "_097692_", "_097693_", "_100248_", "_100250_", "_100251_",
+          "_100255_", "_100256_", "_100259_", "_100262_", "_100265_", "_100266_", "_100267_", "_100268_",
+          "_103082_", "_103083_", "_103100_", "_103101_", "_103102_", "_103103_", "_103104_", "_103105_",
+          "_103106_"]
+reason = "a functional ECO on the release 1.3 database: new cells go into free sites and no cell of it moves; the 33 gates of the old next-state cones of the two responders' state and acknowledge registers, which drive nothing once the new cones take over, are taken out"
 
-# ECO targets, derived in the specification (Functional ECO, release 1.4)
+# ECO targets, derived in the specification (Functional ECO, release 1.4): 61
+# next-state gates, 8 inverters and 2 load buffers; the nets are the stage's 195
+# changed and 33 removed
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 71
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 228
 
 # the failing case: release 1.3's responders back in the patched copy
 [[fault]]
