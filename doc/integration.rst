@@ -75,6 +75,15 @@ nominal delays from the ``clk`` pin, the tree's insertion is 282.3 ps and its
 skew 47.9 ps over 6,759 registers
 (``make check-clock``).
 
+In shift mode one tester edge is taken to reach both clock pins at once. On
+release 1.4's hand-off database (r09, ``make shift-crossing``) the worst hold
+from ``clk`` to ``pclk`` is +71.2, +39.3 and +21.0 ps at SS, TT and FF, and from
+``pclk`` to ``clk`` +62.1, +43.7 and +27.3 ps. The chip must therefore deliver
+``pclk`` no more than 21.0 ps after ``clk``, and ``clk`` no more than 27.3 ps
+after ``pclk``, at the pins in shift mode. ``clk`` comes through the band's
+divider in the notch and ``pclk`` from the APB tree, so the chip balances the two
+for the tester clock.
+
 Views
 -----
 

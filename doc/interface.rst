@@ -160,6 +160,32 @@ Every delay counts from the mean clock arrival at the block's registers at each
 corner. The chip balances instances by that arrival, and the integration notes
 give it at SS, TT and FF.
 
+In shift mode the constraints take one tester edge to reach the ``clk`` and
+``pclk`` pins at once, so the paths between the two clocks have only the worst
+hold slack below to spare. The chip may deliver ``pclk`` at most 21.0 ps after
+``clk`` and ``clk`` at most 27.3 ps after ``pclk`` at the pins in shift mode, the
+fast corner's figures, which bind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift hold between the clocks
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``pclk``
+     - +71.2 ps
+     - +39.3 ps
+     - +21.0 ps
+   * - ``pclk`` to ``clk``
+     - +62.1 ps
+     - +43.7 ps
+     - +27.3 ps
+
+The figures are those of release 1.4's hand-off database from run r09, on its
+extraction with the constraints' 8 ps hold uncertainty and 5% derate
+(``make shift-crossing``, one session a corner).
+
 APB transfers
 -------------
 
