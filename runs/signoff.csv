@@ -56,3 +56,22 @@ ladysmith_lin_eco2,setup_slack_ns,0.045175
 ladysmith_lin_eco2,synth_cells,57293
 ladysmith_lin_eco2,timed_endpoints,37907
 ladysmith_lin_eco2,wire_length_um,286788
+ladysmith_lin_eco3,bench_cal_cycles,7380
+ladysmith_lin_eco3,bench_chain_latency,3
+ladysmith_lin_eco3,bench_corrected_samples,25034
+ladysmith_lin_eco3,bench_correction_latency,12
+ladysmith_lin_eco3,bench_stream_cycles,12517
+ladysmith_lin_eco3,cell_area_um2,8623.34
+ladysmith_lin_eco3,core_area_um2,22842.8
+ladysmith_lin_eco3,correction_samples_per_cycle,2
+ladysmith_lin_eco3,die_area_um2,24261.1
+ladysmith_lin_eco3,excepted_endpoints,1054
+ladysmith_lin_eco3,exceptions,9
+ladysmith_lin_eco3,hold_slack_ns,0.014873
+ladysmith_lin_eco3,max_delays_ns,0.833
+ladysmith_lin_eco3,period_ns,0.833
+ladysmith_lin_eco3,power_mw,57.9972
+ladysmith_lin_eco3,setup_slack_ns,0.045227
+ladysmith_lin_eco3,synth_cells,56919
+ladysmith_lin_eco3,timed_endpoints,37907
+ladysmith_lin_eco3,wire_length_um,286946
