@@ -174,3 +174,17 @@ the record names sign-off. Ideal clocks before the clock tree.
      - 0 router violations; DRC, LVS, routing pass in sign-off
      - 8,621 (release 1.3); 8,633 (release 1.2); 8,637 (base)
      - ``r08_release.rst``
+   * - r09
+     - 7bed736 (synthesis to placement), fcad276 (clock tree to release 1.4's
+       hand-off), ebb9b30 (``make release``), ``NUM_CORES=12`` in one clean
+       clone beside the development checkout, empty build folder
+     - base, release 1.2, release 1.3 and release 1.4, each SIGNOFF PASS with
+       the lock compared, own checks on release 1.4's database, ``--release``
+       on all four
+     - +45.2 (sign-off, releases 1.3 and 1.4); +45.7 (base and release 1.2)
+     - 0
+     - +14.9 (func and shift, sign-off, all four)
+     - 0
+     - 0 router violations; DRC, LVS, routing pass in sign-off
+     - 8,623 (release 1.4); 8,621 (release 1.3); 8,633 (release 1.2); 8,637 (base)
+     - ``r09_release.rst``

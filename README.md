@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![layout](runs/ladysmith_lin_layout.png)
 
-The picture (`make image`, `flow/layout_image.py`) shows the release 1.3 hand-off, r08's database (release 1.4 changes 0.1% of its cells): the placed cells shaded by unit, the six SRAMs, the
+The picture (`make image`, `flow/layout_image.py`) shows the release 1.4 hand-off, r09's database: the placed cells shaded by unit, the six SRAMs, the
 notch left for the band's clock divider, and the pin groups on each edge. Data
 enters on the south edge (`south_data`) and from the band below on the west
 edge (`west_data`), is corrected in the east half, and leaves on the north edge
@@ -23,14 +23,13 @@ edge (`west_data`), is corrected in the east half, and leaves on the north edge
 RTL frozen at commit 16a881a; release 1.2 applies `eco/reset_handshake.patch` to it, release 1.3 `eco/calibration_reset.patch` after that, and release 1.4 `eco/response_hold.patch` after both. Outline from 54% utilization: die bounding box
 224.64 by 108.00 um, die area 24,261 um2, notch 51.84 by 36.72 um.
 
-The hand-off is release 1.4, the database of the third functional ECO. Its
-release run, r09 (`make release NUM_CORES=12` in a clean clone beside the
-development checkout), has not finished at this commit, so release 1.4 is not
-yet signed off; see Release 1.4 for what was run on it. Release 1.3, signed off
-by r08 at 586256d with SIGNOFF PASS for the base, release 1.2 and release 1.3,
-is the last signed-off hand-off, and the figures in this README come from r08
-unless a row or paragraph names another run. Release 1.2 (r07) and release 1.1
-(r06) follow with their own figures.
+The hand-off is release 1.4, the database of the third functional ECO made by
+run r09 (a clean clone beside the development checkout, an empty build folder,
+12 threads; `make release` at ebb9b30), which signs off with SIGNOFF PASS for
+the base, release 1.2, release 1.3 and release 1.4; see Release 1.4 for its
+figures and what was run. Its figures in this README come from r09 at ebb9b30
+unless a row or paragraph names another run. Release 1.3 (r08), release 1.2
+(r07) and release 1.1 (r06) follow with their own figures.
 
 Release 1.1 signs off on run r06. `make release NUM_CORES=12` ran from an empty
 build folder in a clean clone of commit bfd8121 (RTL of 16a881a), with nothing
@@ -86,9 +85,22 @@ hold than the constraints ask; on r06 they lost 19.7 ps and kept +21.4 ps.
 
 ## Release 1.4
 
-Release 1.4 is a third functional ECO, made on release 1.3's hand-off database.
-It fixes two faults at the clock-domain boundary of `apb_control`
-(`doc/design_review.rst`, H1, E3 and R5).
+Release 1.4 is a third functional ECO, made on release 1.3's hand-off database,
+and its hand-off is the ECO'd database and the views built from it. It fixes two
+faults at the clock-domain boundary of `apb_control` (`doc/design_review.rst`,
+H1, E3 and R5). Run r09 made it in one clean clone beside the development
+checkout, from an empty build folder at 12 threads, in three steps at three
+commits, each stage built once: the base's synthesis, floorplan and placement at
+7bed736 (stopped in the clock tree stage at 05:49 UTC on 2026-12-25 for a change
+of the ECO cone script, an input of stages that had not run yet), every stage
+from the base's clock tree to release 1.4's hand-off at fcad276 (`make
+func-eco3`, 05:50 to 08:35), and `make release` at ebb9b30 (from 08:46), after
+release 1.4's figures were recorded; the stage stamps showed that the later
+commits changed no input of a stage that had run. `make release` gave SIGNOFF
+PASS for all four configurations (29, 31, 31 and 31 checks, the lock compared
+in each), every own check and failure demonstration on release 1.4's database,
+and the four `--release` runs, which had not ended at this commit. The record is `runs/r09_release.rst`; tag `v1.4` marks the
+commit that carries it.
 
 H1: a core reset whose `rst_n` fell in the first 21 ns after a command or
 calibration acknowledge rose reset the responder, which then set
@@ -120,7 +132,34 @@ succession (0 of 351 cases fail at `clk` 30, 50 and 100 ns). The same runs with
 `signoff/ladysmith_lin_eco3.toml` signs release 1.4 off with the same limits, a
 `[frozen]` table against release 1.3's database, goals derived in the
 specification (Functional ECO) and a fault run that puts release 1.3's
-responders back and sees `make check-response-hold` fail.
+responders back and sees `make check-response-hold` fail. The stage added 71
+cells (61 next-state gates, 8 inverters, 2 load buffers), took out the 33 gates
+of the old cones, routed 195 nets in one round (13.2 min) and took 32 minutes.
+
+All four configurations, sign-off figures of r09 (each configuration's
+`report.json`) unless the row names an own check; the base, release 1.2 and
+release 1.3 columns equal r08's:
+
+| Figure | Limit or goal | Base (release 1.1) | Release 1.2 | Release 1.3 | Release 1.4 | State |
+| --- | --- | --- | --- | --- | --- | --- |
+| setup at SS, func | 0 ps | +45.7 ps | +45.7 ps | +45.2 ps | +45.2 ps | met |
+| hold, func and shift (SS, TT, FF) | 0 ps, 5 ps aimed | +36.5, +23.2, +14.9 ps | +36.4, +23.1, +14.9 ps | +36.6, +24.2, +14.9 ps | +36.7, +24.2, +14.9 ps | met |
+| shift setup at SS | 0 ps | +1,682.3 ps | +1,682.5 ps | +1,682.5 ps | +1,682.5 ps | met |
+| cells moved, added, removed | 0; at most 71 | | 0, 14, 16 | 0, 103, 83 | 0, 71, 33 | met |
+| nets rerouted | at most 228 | | 99 | 539 | 225 | met |
+| placed cells, cell area | | 67,054, 8,637.3 um2 | 67,052, 8,633.3 um2 | 67,072, 8,620.7 um2 | 67,110, 8,623.3 um2 | |
+| clock skew, port skew, clock slew at TT | 30 ps port skew, 60 ps slew | 42.8, 21.8, 19.1 ps | 42.7, 21.9, 19.1 ps | 43.0, 22.3, 30.6 ps | 42.9, 22.2, 30.7 ps | met |
+| power at TT, static IR drop | 2% per rail | 58.0 mW, 1.00% | 58.0 mW, 1.00% | 58.0 mW, 1.00% | 58.0 mW, 1.00% (6.98 mV) | met |
+| DRC, LVS, routing | no marker | clean | clean | clean | clean | met |
+| `rtl`, `equiv` | every register | | | 7,411, 7,367 proved | 7,411, 7,367 proved | met |
+| lines, branches, mutants | command's bars | 98.1%, 96.8%, 30 of 30 | 98.4%, 97.0%, 29 of 30 | 98.4%, 97.0%, 29 of 30 | 98.4%, 97.0%, 29 of 30 | met |
+| own checks (`make checks`, `make checks-fault`) | | | | | every check and failure demonstration passes; scan 8 chains, 7,361 flops; clock insertion and skew 282.8, 48.6 ps; SLVT 4.42%; views 0.7 ps; four-state, reset sweep, reset pair and response hold 0 failed | met |
+
+The setup slack at SS and the slacks at SS and FF of the paths through the six
+SRAMs are estimates, since the SRAMs have typical timing views only (see the
+targets table above). The worst clock slew at TT (30.7 ps) is at the clock pin of
+`u_calibration.kernel_write_tag[8]`, one of the 23 registers that release 1.3
+put on one leaf of the register tree.
 
 ## Release 1.3
 
@@ -187,12 +226,11 @@ columns equal r07's:
 | scan shift (`make check-scan`) | | r06: 7,423 flops | r07: 7,410 flops | 8 chains, 7,361 flops, no mismatch | met |
 | routing rounds, stage time at 12 threads | | 62 min synthesis to GDS | 2, 38 min | 1, 35 min (routing 14.7) | |
 
-Clock slew at TT rose from 19.1 to 30.6 ps; the 23 new registers hang on one
-leaf of the register tree (`clknet_leaf_15_clk_regs`), which is the likely
-cause but was not traced to the pin. The limit is 60 ps.
-Review finding E3 is not fixed (see Open items): the four-state check passes at
-the nominal clocks and at `clk` 11 ns on release 1.3's RTL, and fails at `clk`
-100 ns on releases 1.2 and 1.3.
+Clock slew at TT rose from 19.1 to 30.6 ps; in r09 the worst pin is the clock
+pin of `u_calibration.kernel_write_tag[8]`, one of the 23 new registers on one
+leaf of the register tree (`clknet_leaf_15_clk_regs`). The limit is 60 ps.
+Release 1.3 has H1, and E3 and R5 under the former `presetn` minimum of four
+`pclk` cycles; release 1.4 mends H1 and sets the new minimum (see Release 1.4).
 
 ## Release 1.2
 
@@ -335,6 +373,13 @@ not run on that database.
   read (kind 1) and window write (kind 2) raise, and for those two kinds the
   mutated compare gives the same result, so the mutant is equivalent by
   reasoning (not proved). The sign-off's `mutants` bar passes with it.
+- `flow/func_eco3.mk` repeats the rules of `flow/func_eco2.mk` (and that file
+  those of `flow/func_eco.mk`) with other names and patches; a shared make
+  template was not written, so that the stamps of the signed-off stages stay
+  as they were.
+- The interface's first-read bound after `presetn` (four `clk` and nine `pclk`
+  cycles) is derived from the register path with one cycle of margin a domain
+  and was measured at seven clock ratios, not proved.
 - The testbench ends with exit code 0 after BENCH FAIL; the sign-off and the
   project's checks read the verdict line, not the exit code.
 - The locked size limit (`cells = 104000`) is twice the statement of work's
@@ -438,6 +483,26 @@ signoff/ladysmith_lin_eco2.toml --release` with that file in place, on the
 development build's release 1.3 database (the same bytes as r08's through
 routing), still gave SIGNOFF PASS (30 checks; the lock not applicable there, as
 that clone lay away from the lock folder).
+
+Run for release 1.4: r09 (see Release 1.4 and `runs/r09_release.rst`): every
+stage from synthesis to release 1.4's hand-off, the record of release 1.4's
+figures, the views, the four sign-offs, every own check and failure
+demonstration on release 1.4's database, and `signoff run --release` on all four
+configurations. Before it, in the development checkout: the patched copies'
+synthesis (the first form of the change mapped the responders' registers to
+another flop type, and the cone script refused a gate read through an
+inverter), the cones of releases 1.2 and 1.3 made again with the changed cone
+script (the same files), the bench, coverage and mutants of release 1.4's RTL
+(`signoff run --only lock,design,bench,coverage,mutants`, 6 minutes at 2
+threads), the sign-off fault run on its own, and the new own checks on RTL.
+`make shift-crossing` ran on r09's base database (FF: +21.4 and +33.5 ps, the
+base flow's own figures of r06) and on release 1.4's. CI (`bash .ci/run`)
+passed from a clean clone of 5f35f2a with an empty HOME and only PATH, in 25
+minutes at 3 threads beside r09. Not run: the own checks on the base, release
+1.2 and release 1.3 databases in r09 (r06's, r07's and r08's figures stand for
+them), the gate-level four-state simulation, and the views beyond six times the
+interface load or 40 ps of input slew. The r08 databases were gone, so r09's
+base, release 1.2 and release 1.3 were compared with r08 by their figures only.
 
 ## Documents
 
