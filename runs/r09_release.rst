@@ -3,7 +3,8 @@ r09: release 1.4, responses held through a reset as a third functional ECO
 
 r09 ran in one clean clone laid beside the development checkout, with an empty
 build folder at its start, at 12 threads, in three steps at three commits of one
-branch. Each stage ran once. A stage is redone only when the hash of its inputs
+branch. Each stage completed once; the base's clock tree stage, stopped in the
+first step, ran again from its beginning in the second. A stage is redone only when the hash of its inputs
 changes, and the later commits changed no input of a stage that had run: the
 stage stamps were recomputed before ``make release`` and only the patched
 copies' source stamp moved (``tb/pending`` removed), which copies the sources

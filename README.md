@@ -90,10 +90,10 @@ and its hand-off is the ECO'd database and the views built from it. It fixes two
 faults at the clock-domain boundary of `apb_control` (`doc/design_review.rst`,
 H1, E3 and R5). Run r09 made it in one clean clone beside the development
 checkout, from an empty build folder at 12 threads, in three steps at three
-commits, each stage built once: the base's synthesis, floorplan and placement at
-7bed736 (stopped in the clock tree stage at 05:49 UTC on 2026-12-25 for a change
-of the ECO cone script, an input of stages that had not run yet), every stage
-from the base's clock tree to release 1.4's hand-off at fcad276 (`make
+commits: the base's synthesis, floorplan and placement at 7bed736 (stopped in
+the clock tree stage at 05:49 UTC on 2026-12-25 for a change of the ECO cone
+script, an input of stages that had not run yet), every stage from the base's
+clock tree, started again from its beginning, to release 1.4's hand-off at fcad276 (`make
 func-eco3`, 05:50 to 08:35), and `make release` at ebb9b30 (from 08:46), after
 release 1.4's figures were recorded; the stage stamps showed that the later
 commits changed no input of a stage that had run. `make release` gave SIGNOFF
@@ -536,7 +536,8 @@ demonstration; `signoff run --early` on the placed database; the four-state
 reset simulation and the response hold check with their failure
 demonstrations; and the SLVT share and the scan shift simulation on the placed
 netlist. The bench, coverage and mutants of release 1.4's RTL took 6 minutes at
-2 threads in the development checkout.
+2 threads in the development checkout, and the whole of `bash .ci/run` 25
+minutes at 3 threads from a clean clone of 5f35f2a, beside a layout run.
 
 ## Build
 
