@@ -21,7 +21,7 @@ again and synthesizes nothing.
 * The record of release 1.4's figures (``signoff run --record``, see Sign-off),
   then ``make release`` at ebb9b30 from 08:46: views, the four sign-off runs side
   by side at three threads each, every own check and failure demonstration on
-  release 1.4's database, and the four ``--release`` runs.
+  release 1.4's database, and the four ``--release`` runs, to 10:23 (97 min).
 
 Failing case and cause
 ----------------------
@@ -108,6 +108,12 @@ cell moved, ``goals`` reads 71 cells added and 225 nets rerouted, and the fault
 run (release 1.3's responders put back) sees ``make check-response-hold`` fail.
 One mutant survives, as in releases 1.2 and 1.3 (``command_kind[0]`` stuck at 0
 in the window-write compare), and the ``mutants`` bar passes with it.
+
+The four ``--release`` runs that followed (nothing may be open) gave the same
+verdicts, and their reports read verdict PASS, release true and no check unrun::
+
+    SIGNOFF PASS ladysmith_lin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ladysmith_lin_eco3: 31 passed; not applicable: antenna, rebuilt, levels
 
 Every column is from r09 (sign-off ``report.json`` of each configuration). The
 base, release 1.2 and release 1.3 columns equal r08's in every row that r08's

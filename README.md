@@ -99,7 +99,8 @@ release 1.4's figures were recorded; the stage stamps showed that the later
 commits changed no input of a stage that had run. `make release` gave SIGNOFF
 PASS for all four configurations (29, 31, 31 and 31 checks, the lock compared
 in each), every own check and failure demonstration on release 1.4's database,
-and the four `--release` runs, which had not ended at this commit. The record is `runs/r09_release.rst`; tag `v1.4` marks the
+and SIGNOFF PASS again in the four `--release` runs (reports read verdict PASS,
+release true, no check unrun), at 10:23 after 97 minutes. The record is `runs/r09_release.rst`; tag `v1.4` marks the
 commit that carries it.
 
 H1: a core reset whose `rst_n` fell in the first 21 ns after a command or
