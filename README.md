@@ -478,8 +478,9 @@ After r08: CI (`bash .ci/run`) passed from a clean clone of 6d4cdb8 with an empt
 HOME and only PATH, in 19 minutes at 8 threads. At 8c91ddf the ECO script's two
 copies of the group buffering became one procedure; the edited databases of
 releases 1.2 and 1.3 rebuilt with it are the same bytes as r08's, and the later
-stages were not run again. The two listed misses (E3 and R5) now stand in
-`tb/pending` as rows of the project's own; `signoff run
+stages were not run again. The two listed misses (E3 and R5) then stood in
+`tb/pending` as rows of the project's own (removed once release 1.4's `presetn`
+minimum closed both); `signoff run
 signoff/ladysmith_lin_eco2.toml --release` with that file in place, on the
 development build's release 1.3 database (the same bytes as r08's through
 routing), still gave SIGNOFF PASS (30 checks; the lock not applicable there, as
