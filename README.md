@@ -538,8 +538,9 @@ demonstration; `signoff run --early` on the placed database; the four-state
 reset simulation and the response hold check with their failure
 demonstrations; and the SLVT share and the scan shift simulation on the placed
 netlist. The bench, coverage and mutants of release 1.4's RTL took 6 minutes at
-2 threads in the development checkout, and the whole of `bash .ci/run` 25
-minutes at 3 threads from a clean clone of 5f35f2a, beside a layout run.
+2 threads in the development checkout. The whole of `bash .ci/run` took 16
+minutes at 12 threads from a clean clone of 26a90bf with an empty HOME and only
+PATH, and 25 minutes at 3 threads from one of 5f35f2a, beside a layout run.
 
 ## Build
 
